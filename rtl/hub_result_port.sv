@@ -49,7 +49,6 @@ module hub_result_port
   logic out_valid;
   logic skid_valid;
   logic out_free;
-  logic out_clk;
   logic skid_clk;
   logic [WIDTH-1:0] out_data;
   logic [WIDTH-1:0] skid_data;
@@ -103,17 +102,17 @@ module hub_result_port
     skid_data <= push_data;
   end
 
-  // The output register's gate opens for any result on offer, before the
-  // output stage has decided on it, to keep the live lookup off the enable.
-  dir_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(out_free & (skid_valid | offer)),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
+  // The output register loads through an enable, not a clock gate, because
+  // res_ready arrives late in the cycle and a gate's enable is timed against
+  // the gate's earlier clock.
+  logic out_load;
 
-  always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : push_data;
+  assign out_load = out_free & (skid_valid | offer);
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= skid_valid ? skid_data : push_data;
+    end
   end
 
   // Only the result bits that carry information are stored. Reserved bits and
