@@ -68,6 +68,15 @@ proc set_wire_values {} {
 proc read_constraints {} {
   global dont_use
   read_sdc $::env(SDC)
+
+  # The constraints hold scan_en at 0 for the function. The layout frees it,
+  # so that its buffer tree gets slew repair and the shift paths get hold
+  # repair; its own setup to the flops and gates is a path of neither mode.
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable] > 0} {
+    unset_case_analysis $scan_enable
+    set_false_path -setup -from $scan_enable
+  }
   set_dont_use $dont_use
 }
 
@@ -78,10 +87,10 @@ proc load_stage {previous {tree_built 0}} {
   read_timing_libs
   read_db $::env(OUT_DIR)/$previous.odb
   set ::clock_tree_built $tree_built
+  read_constraints
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  read_constraints
   set_wire_values
 }
 

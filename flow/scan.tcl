@@ -191,12 +191,21 @@ proc stitch_scan_chains {count first} {
     }
 
     # The scan output was tied low in the RTL: drive the port from the chain's
-    # last flop and remove the tie and any buffers that fed the port alone.
+    # last flop through a buffer of its own, since that flop's output may also
+    # feed logic, and remove the tie and any buffers that fed the port alone.
     set out_name [scan_port scan_out $port $in_width]
     set out_term [$block findBTerm $out_name]
     set old_net [$out_term getNet]
     $out_term disconnect
-    $out_term connect $previous
+    set out_base [string map {[ _ ] {}} $out_name]
+    set out_net [odb::dbNet_create $block ${out_base}_port]
+    set buffer [odb::dbInst_create $block [find_master BUFx2_ASAP7_75t_L] ${out_base}_buffer]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $out_term connect $out_net
+    lassign [[lindex $members end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     remove_unloaded $old_net
     lappend lengths [llength $members]
   }

@@ -6,6 +6,17 @@ synth = "build/synth/txn_tracker/synth.v"
 def = "build/pnr/txn_tracker/final.def"
 gds = "build/pnr/txn_tracker/final.gds"
 
+# BIRsp opcode and reserved bits: any response clears its host's mask bit
+[[allow]]
+what = "unread_input"
+names = [
+  "birsp_data[16]", "birsp_data[17]", "birsp_data[18]", "birsp_data[19]", "birsp_data[20]", "birsp_data[21]", "birsp_data[22]", "birsp_data[23]",
+  "birsp_data[40]", "birsp_data[41]", "birsp_data[42]", "birsp_data[43]", "birsp_data[44]", "birsp_data[45]", "birsp_data[46]", "birsp_data[47]",
+  "birsp_data[64]", "birsp_data[65]", "birsp_data[66]", "birsp_data[67]", "birsp_data[68]", "birsp_data[69]", "birsp_data[70]", "birsp_data[71]",
+  "birsp_data[88]", "birsp_data[89]", "birsp_data[90]", "birsp_data[91]", "birsp_data[92]", "birsp_data[93]", "birsp_data[94]", "birsp_data[95]",
+]
+reason = "the tracker clears a mask bit on any BIRsp, whatever its opcode; the reserved bits carry nothing"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txn_tracker.func.sdc"]
