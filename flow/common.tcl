@@ -126,3 +126,85 @@ proc run_hook {name} {
     }
   }
 }
+
+# Hand-off figures of a finished stage, which the flow gate in CI reads
+proc report_gate {} {
+  global out_dir stage
+  set block [ord::get_db_block]
+
+  # macros inside the core, placed and not overlapping
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set illegal_macros 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      incr illegal_macros
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        incr illegal_macros
+      }
+    }
+  }
+
+  # supply pins without a net
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+
+  # signal nets with two or more pins and no wire
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+
+  # timing checks and endpoints
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  # An input port that nothing reads is listed too; it is no timing endpoint,
+  # and sign-off's structure check judges unread inputs.
+  set unconstrained 0
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "*unconstrained endpoint*" $line]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] > 0 && [get_property $port direction] eq "input"} {
+      continue
+    }
+    incr unconstrained
+  }
+
+  set gate [open $out_dir/$stage.gate.txt w]
+  puts $gate "illegal_macros $illegal_macros"
+  puts $gate "open_supply_pins $open_supplies"
+  puts $gate "unrouted_nets $unrouted"
+  puts $gate "unconstrained_endpoints $unconstrained"
+  puts $gate "setup_wns [sta::format_time [sta::worst_slack_cmd max] 1]"
+  puts $gate "hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]"
+  close $gate
+}

@@ -15,13 +15,13 @@ SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
 
 PNR_LEVELS := dir_bank txn_tracker ailanthus_dir
 PNR_PARTITIONS := dir_bank txn_tracker
-PNR_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_resize 7_cts 8_grt 9_drt 10_finish
+PNR_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_resize 7_cts 8_grt 9_drt 10_finish 11_eco
 PNR_PLACED := 6_resize
 PNR_CORNERS := slow typical fast
 
 # Stage of the partitions whose views the top reads. The placed stage served
 # until both partitions routed.
-ABSTRACT_STAGE ?= 10_finish
+ABSTRACT_STAGE ?= 11_eco
 
 netlist_of = $(SYNTH_DIR)/$(1)/synth.v
 sdc_of = $(SYNTH_DIR)/$(1)/synth.sdc
@@ -87,7 +87,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.def $(FLOW_ROOT)/image.tcl
 top_blocks = $(if $(filter ailanthus_dir,$(1)),$(foreach b,$(PNR_PARTITIONS),$(PNR_DIR)/$(b)/final.gds))
 
 $(PNR_DIR)/ailanthus_dir/final.gds: $(call top_blocks,ailanthus_dir)
-$(PNR_DIR)/%/final.gds: $(PNR_DIR)/%/10_finish.odb $(FLOW_ROOT)/merge_gds.py
+$(PNR_DIR)/%/final.gds: $(PNR_DIR)/%/11_eco.odb $(FLOW_ROOT)/merge_gds.py
 	env FLOW_HOME=$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/merge_gds.py -rd def_file=$(PNR_DIR)/$*/final.def \
 	  -rd out=$@ -rd blocks="$(call top_blocks,$*)" > $(PNR_DIR)/$*/gds.log 2>&1
 

@@ -85,6 +85,7 @@ set sync_first_stage {*first_stage*}
 # Repair
 set setup_margin 0.0
 set hold_margin 0.010
+set eco_hold_margin 0.002
 set max_utilization 85
 
 # Clock tree

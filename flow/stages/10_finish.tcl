@@ -1,4 +1,4 @@
-# Antenna repair, fill and the final DEF
+# Antenna repair and fill
 
 source $::env(FLOW_ROOT)/common.tcl
 load_stage 9_drt 1
@@ -19,8 +19,6 @@ check_placement
 
 run_hook 10_finish
 save_stage
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/10_finish.spef
 read_spef $out_dir/10_finish.spef

@@ -1,0 +1,35 @@
+# Last timing fixes on the routed database, then the hand-off files
+
+source $::env(FLOW_ROOT)/common.tcl
+load_stage 10_finish 1
+read_spef $out_dir/10_finish.spef
+
+# Misses that only extraction shows get fixed here, hold by delay buffers
+# (a scan input a few tenths of a ps short) and setup by sizing, and only the
+# nets that they touch are routed again. Setup is repaired in the same call,
+# because hold buffers alone took the top's reorder-buffer head from -0.8 ps
+# of hold to -6.8 ps of setup.
+set before [llength [[ord::get_db_block] getInsts]]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+puts "eco: [expr {$added + 0}] cells added or removed beside the fill"
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $out_dir/11_eco.drc.rpt
+
+filler_placement $fill_masters
+global_connect
+check_placement
+
+run_hook 11_eco
+save_stage
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/11_eco.spef
+read_spef $out_dir/11_eco.spef
+report_stage
+report_gate
