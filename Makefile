@@ -87,19 +87,27 @@ bench:
 model:
 	bash murphi/run.sh
 
-# Sign-off of every level; not set up yet
-signoff:
-	@echo "signoff: no sign-off run is set up yet" >&2
-	@exit 1
+# Sign-off of every level from its GDS, one whole run at a time, then the
+# project's own checks. The partitions go first, since the top reads their
+# views, GDS and reports. Outside CI: about an hour and a half at four cores.
+SIGNOFF_CORES ?= 4
+
+signoff: pnr-gds
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	[ $$failed -eq 0 ]
 
 # Design descriptions for sign-off, generated from the file lists
 designs:
 	python3 scripts/design_json.py
 
-# Continuous integration: each level's layout goes as far as it reaches today
-CI_STAGE_dir_bank ?= 10_finish
-CI_STAGE_txn_tracker ?= 10_finish
-CI_STAGE_ailanthus_dir ?= 6_resize
+# Continuous integration: every level's layout through routing and its last fixes
+CI_STAGE_dir_bank ?= 11_eco
+CI_STAGE_txn_tracker ?= 11_eco
+CI_STAGE_ailanthus_dir ?= 11_eco
 
 ci:
 	bash scripts/ci.sh
@@ -116,3 +124,4 @@ FORCE:
 
 -include flow/flow.mk
 -include scripts/checks/checks.mk
+include tools/eqcheck/layout.mk

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Continuous-integration sequence: sign-off's function checks, synthesis,
-# equivalence, layout as far as each level goes, early sign-off and the
-# floorplan check. Every step runs; the closing line counts them.
+# equivalence, layout of every level through routing and its last fixes,
+# early sign-off, the floorplan check, the hand-off gate of each routed level
+# and equivalence of the routed netlists. Every step runs; the closing line counts them.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -36,7 +37,7 @@ signoff_step() {
 }
 
 levels="dir_bank txn_tracker ailanthus_dir"
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage}
 
 for level in $levels; do
   signoff_step "function-$level" "signoff/$level.toml" --only "$function_checks" --out "build/signoff/ci-function-$level"
@@ -51,6 +52,8 @@ for level in dir_bank txn_tracker ailanthus_dir; do
 done
 
 step floorplan-check make check-floorplan
+step flow-gate make check-flow-gate
+step equiv-layout make -k equiv-layout
 
 echo
 if [ "$failed" -gt 0 ]; then

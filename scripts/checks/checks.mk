@@ -18,7 +18,7 @@ CHECK_ENV = env FLOW_HOME=$(FLOW_HOME) TCL_PRELUDE=$(abspath $(CHECK_TCL_PRELUDE
 CHECK_PYTHON = $(CHECK_ENV) python3 scripts/checks
 
 # Netlists of a layout stage: build/checks/netlists/LEVEL/STAGE.v
-CHECK_STAGE ?= 10_finish
+CHECK_STAGE ?= 11_eco
 stage_netlist = $(CHECK_DIR)/netlists/$(1)/$(CHECK_STAGE).v
 
 $(CHECK_DIR)/netlists/%.v: $(CHECK_PNR)/%.odb scripts/checks/write_netlist.tcl
@@ -27,7 +27,7 @@ $(CHECK_DIR)/netlists/%.v: $(CHECK_PNR)/%.odb scripts/checks/write_netlist.tcl
 	  $(CHECK_LAYOUT_TOOL) scripts/checks/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 .PHONY: own-checks check-flat-timing check-scan check-fourstate check-vt check-floorplan-figures \
-        check-clocks check-ir check-scripts
+        check-clocks check-ir check-scripts check-flow-gate
 
 # Every check, each to its end
 OWN_CHECKS := check-flat-timing check-scan check-fourstate check-vt check-floorplan-figures check-clocks check-ir
@@ -126,9 +126,21 @@ IR_PARTITIONS ?= $(foreach level,$(CHECK_PARTITIONS),$(CHECK_SIGNOFF)/$(level))
 check-ir:
 	@$(CHECK_PYTHON)/ir_split.py --top $(IR_TOP) $(addprefix --partition ,$(IR_PARTITIONS))
 
+# Hand-off gate of each routed level: macros, supplies, routing, constraints
+# and slack, against signoff/pending
+GATE_LEVELS ?= $(CHECK_LEVELS)
+GATE_STAGE ?= 11_eco
+gate_stage_logs = $(wildcard $(CHECK_PNR)/$(1)/[0-9]*_*.log)
+GATE_ARGS ?= $(foreach level,$(GATE_LEVELS),--level $(level) $(CHECK_PNR)/$(level)/$(GATE_STAGE).gate.txt \
+  $(CHECK_PNR)/$(level)/9_drt.log,$(CHECK_PNR)/$(level)/10_finish.log,$(CHECK_PNR)/$(level)/11_eco.log \
+  $(foreach log,$(call gate_stage_logs,$(level)),--log $(level) $(log)))
+
+check-flow-gate:
+	@$(CHECK_PYTHON)/flow_gate.py $(GATE_ARGS)
+
 # Each check on its bad input under tests/cases/checks, where it must fail
 CASES := tests/cases/checks
-CHECK_CASES := flat_timing scan_shift fourstate vt_share floorplan_figures clock_figures ir_split
+CHECK_CASES := flat_timing scan_shift fourstate vt_share floorplan_figures clock_figures ir_split flow_gate
 CASE_flat_timing := check-flat-timing FLAT_TOP=mini_top FLAT_CORNERS=slow FLAT_MODES=func \
   FLAT_NETLISTS="$(CASES)/flat_timing/block.v $(CASES)/flat_timing/top.v" FLAT_SDC_func=$(CASES)/flat_timing/func.sdc \
   FLAT_TOP_SPEF_slow=$(CASES)/flat_timing/top.spef \
@@ -140,6 +152,8 @@ CASE_floorplan_figures := check-floorplan-figures FLOORPLAN_PARTITIONS= FLOORPLA
   FLOORPLAN_LEFS=$(CASES)/floorplan_figures/partitions.lef
 CASE_clock_figures := check-clocks \
   CLOCK_RESULTS="$(foreach level,$(CHECK_LEVELS),$(level) slow $(CASES)/clock_figures/$(level).slow.txt)"
+CASE_flow_gate := check-flow-gate GATE_ARGS="--level case_level $(CASES)/flow_gate/gate.txt $(CASES)/flow_gate/route.log \
+  --log case_level $(CASES)/flow_gate/route.log"
 CASE_ir_split := check-ir IR_TOP=$(CASES)/ir_split/ailanthus_dir \
   IR_PARTITIONS="$(CASES)/ir_split/dir_bank $(CASES)/ir_split/txn_tracker"
 
