@@ -269,8 +269,9 @@ Directory behaviour
 
 Each line lives in the bank that an XOR fold of its address selects: bank =
 ``addr[1:0] ^ addr[3:2] ^ ... ^ addr[45:44]``. Within the bank the set is
-``addr[7:0]`` (``addr[SET_W-1:0]`` for fewer ways) and the stored tag is
-``addr[45:8]``. Each way holds a state (I, S, E or POISON), a 16-bit sharer
+``addr[7:0]`` and the stored tag is ``addr[45:8]``. With fewer ways the set
+is ``addr[SET_W-1:0]`` and the tag ``addr[45:SET_W]``, with its upper bits of
+the 38-bit field zero. Each way holds a state (I, S, E or POISON), a 16-bit sharer
 vector and a pending mark. A pending line has back-invalidates in flight.
 
 .. list-table:: Lookup outcomes for a request from host h

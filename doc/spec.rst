@@ -310,7 +310,7 @@ the outlines that the layout flow derives from it at the starting utilization.
      - 31,512
      - 30,789
      - 4.3%
-     - 490 x 306 um die
+     - 544 x 340 um die
      - not set
    * - all levels
      - about 171,000
@@ -327,18 +327,27 @@ specification).
 
 With 18,000 cells the bank's band under the macro row is only 30 um high at
 62%, so the replacement macro closes the macro row at the hub end and the pair
-channels are 12.5 um wide. The tracker is 80 um wide, not 60 um, because its
+channels are 12.5 um wide. The tracker is 81.1 um wide, not 60 um, because its
 global routing overflowed at 72 um (3,981 tracks) where the west link and bank
-0 data fan out. It stands at the north end of the hub column, with the hub as
-one block below it, which placed the top at -73.5 ps against -154.8 ps with
-the tracker in the middle and the hub split around it. The 490 x 306 um die is
-kept.
+0 data fan out. A tracker that wide cannot stand in a 70 um hub column, and
+the outline below follows from that.
 
 Die outline
 ~~~~~~~~~~~
 
-The die is a 1.6:1 rectangle, long west to east. Its height is set by two
-banks and the channel between them, and its width follows from the ratio.
+The die is a 1.6:1 rectangle, long west to east. Its width is set by the
+two bank rows and the column between them, and its height follows from the
+ratio.
+
+Every bank has its interface pins at the end of its hub-facing edge next to
+the channel between the bank rows, so all four pin groups lie within about
+50 um of mid-height. The tracker (227.3 um high) covers that height wherever
+it stands in the column, so the banks' wires to the hub must pass it. With
+12 um plain channels beside it, global routing found 1,729 nets crossing the
+column there against about 1,100 free tracks on M3, M5 and M7 (over the
+tracker the top has M7 alone). Each side of the tracker therefore gets a
+28 um strip that holds hub logic next to the bank pins and carries the
+wires up to the hub. The run records give the arrangements that were tried.
 
 .. list-table::
    :header-rows: 1
@@ -346,22 +355,20 @@ banks and the channel between them, and its width follows from the ratio.
    * - Direction
      - Parts
      - Total
-   * - north to south
-     - 2 (margin) + 145 (bank 0 or 1) + 12 (channel) + 145 (bank 2 or 3)
-       + 2 (margin)
-     - 306 um
    * - west to east
-     - 200 (bank 0 or 2) + 10 (channel) + 70 (hub column) + 10 (channel)
-       + 200 (bank 1 or 3)
-     - 490 um
+     - 2 (margin) + 201.2 (bank 0 or 2) + 28 (strip) + 81.1 (tracker) + 28
+       (strip) + 201.2 (bank 1 or 3) + 2 (margin)
+     - 543.5 um, 544 um
+   * - north to south
+     - 544 / 1.6
+     - 340 um
 
-Two banks and the channel need 302 um of height, and a margin of 2 um at the
-north and south edges makes 306 um. At 1.6:1 the width is then 489.6 um,
-rounded to 490 um (490 / 306 = 1.60), while two banks and the hub column need
-only 470 um. We give the remaining 20 um to two 10 um channels beside the hub
-column, which carry the banks' and the tracker's wires and leave the
-placer room for clock and repair buffers. The die area is 149,940 um². The
-cells and macros fill 37,900 + 47,050 = 84,950 um² of it (57%).
+Two bank rows and the channel between them take 247.4 um of the 340 um, and
+the rows stand at mid-height. The strip north of the rows (about 44 um)
+carries the requests from the west edge and the results to the east edge
+straight into and out of the hub, and the hub core fills the column above
+the tracker. The strip south of the rows is empty but for the tracker. The
+die area is 184,960 um², against 149,940 um² in the plan.
 
 .. list-table:: Placement (origin at the south-west corner of the die)
    :header-rows: 1
@@ -371,44 +378,46 @@ cells and macros fill 37,900 + 47,050 = 84,950 um² of it (57%).
      - Size (um)
      - Orientation
    * - ``u_bank0``
-     - (0, 159)
-     - 200 x 145
+     - (2.1, 176.0)
+     - 201.2 x 117.7
      - N
    * - ``u_bank1``
-     - (290, 159)
-     - 200 x 145
+     - (340.8, 176.0)
+     - 201.2 x 117.7
      - FN
    * - ``u_bank2``
-     - (0, 2)
-     - 200 x 145
+     - (2.1, 46.3)
+     - 201.2 x 117.7
      - FS
    * - ``u_bank3``
-     - (290, 2)
-     - 200 x 145
+     - (340.8, 46.3)
+     - 201.2 x 117.7
      - S
    * - ``u_tracker``
-     - (215, 53)
-     - 60 x 200
-     - N
+     - (231.1, 2.0)
+     - 81.1 x 227.3
+     - FS
 
 ::
 
-   306 +--------------+----+-----------+----+--------------+
-       | bank 0  (N)  |    |    hub    |    | bank 1  (FN) |
-       | macros north |    |  +-----+  |    | macros north |
-   159 +--------------+    |  |     |  |    +--------------+
-  west      12 um channel  |  | trk |  |     12 um channel     east
-   147 +--------------+    |  |     |  |    +--------------+
-       | bank 2  (FS) |    |  +-----+  |    | bank 3  (S)  |
-       | macros south |    |           |    | macros south |
-     0 +--------------+----+-----------+----+--------------+
-       0            200  210          280  290            490
+   340 +--------------+------------------------+--------------+
+       |   requests  ->      hub core        ->   results     |
+   294 +--------------+                        +--------------+
+       | bank 0  (N)  |  strip  +-------+ strip| bank 1  (FN) |
+       | pins south   |         |       |      | pins south   |
+   176 +--------------+         |       |      +--------------+
+  west   BISnp, BIRsp           |  trk  |        (channel)    east
+   164 +--------------+         |  FS   |      +--------------+
+       | bank 2  (FS) |         |       |      | bank 3  (S)  |
+       | pins north   |         |       |      | pins north   |
+    46 +--------------+         |       |      +--------------+
+       |                        |       |                     |
+     0 +--------------+---------+-------+------+--------------+
+       0            203       231     312     341            544
 
-The banks are mirrored so that every bank has its macro row on the die-edge
-side and its interface pins on the edge that faces the hub. The hub logic sits
-north and south of the tracker (two areas of 70 x 53 um) and in the two 5 um
-strips beside it. The west port registers stand in the west strip at the end
-of the west channel, and the result output registers in the east strip.
+The placement figures are the floorplan's, rounded to 0.1 um. The
+tracker's origin sits on a multiple of 0.432 um, so that its north pins lie
+on the top's M5 tracks, and the rows on the M4 tracks of the bank pins.
 
 Inside a bank
 ~~~~~~~~~~~~~
@@ -430,8 +439,8 @@ judged at global route before anything else.
 Channels and pins
 ~~~~~~~~~~~~~~~~~
 
-Over a bank the top has only vertical M7, so the west and east signals run in
-the 12 um channels on the horizontal layers M2, M4 and M6. The tracks come
+Over a bank the top has only vertical M7, so the west and east signals run
+outside the banks on the horizontal layers M2, M4 and M6. The tracks come
 from the technology LEF pitches.
 
 .. list-table::
@@ -460,30 +469,36 @@ from the technology LEF pitches.
      - Signals
      - Count
      - Tracks used
+   * - west, north strip (about 44 um)
+     - ``req*`` 2 x 82
+     - 164
+     - 6% of about 2,800
    * - west, channel between banks 0 and 2
-     - ``req*`` 2 x 82, ``bisnp*`` 2 x 74, ``birsp*`` 2 x 50
-     - 412
-     - 54% of 770
-   * - east, channel between banks 1 and 3
+     - ``bisnp*`` 2 x 74, ``birsp*`` 2 x 50
+     - 248
+     - 32% of 770
+   * - east, north strip (about 44 um)
      - ``res*`` 2 x 98
      - 196
-     - 25% of 770
+     - 7% of about 2,800
    * - north, above the hub
      - ``apb_*`` 90, ``scan_*`` 33, ``clk``, ``rst_n``
      - 125
-     - under 10% of M5 over 70 um (1,458 tracks)
+     - under 10% of M5 over the column
 
-The west signals would fill 94% of M4 and M6 alone, which is why M2 is
-used as well. The port buffers at the channel mouth need rows, whose M2 rails
-take about one M2 track in 7.5 there, and the mouth still has about 725
-tracks for 412 pins. The top puts no supply straps of its own on M2 to M6 in
-the channels, and the channels carry no other signals, because the banks'
-interface pins are on their hub-facing edges.
+The requests and results use the strips north of the bank rows, which lead
+straight into the hub. Through the channel between the rows they met the
+banks' wires in the strips beside the tracker, and global routing
+overflowed there. BISnp and BIRsp stay in the channel mouth, level with the
+tracker's west pins. The top puts no supply straps of its own on M2 to M6
+outside the hub.
 
-A bank has about 403 pins on its 145 um hub-facing edge, where M4 alone has
-3,020 tracks. The tracker has about 1,050 pins. Those to the banks (about 170
-per bank) are on its west and east edges, and those to the hub on its north
-and south edges.
+A bank has 403 pins on M4 of its hub-facing edge, two tracks apart over
+42 um at the channel end. One track apart in 30 um, they took every M4 track
+at the bank's edge, and the top's global routing overflowed beside it. The
+tracker has about 1,050 pins. Those to the banks (about 170 per bank) are on
+its west and east edges, level with the pins of banks 2 and 3, and those to
+the hub on its north edge, on M5.
 
 Timing
 ------

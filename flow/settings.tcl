@@ -41,8 +41,14 @@ set macro_halo_x [dict create dir_bank 2.0 txn_tracker 1.0 ailanthus_dir 1.0]
 # the top's links pass it on M7.
 set tracker_width 80.0
 
-# Top outline is fixed with the port sides at RTL freeze.
-set top_die {490.0 306.0}
+# Top outline: two bank rows (201.2 um), the tracker (81.1 um) and a 28 um
+# hub strip either side of it, with 2 um edges, is 543.5 um wide; at 1.6:1
+# the die is 544 x 340 um. The strips hold hub logic and carry the banks'
+# wires to the hub past the tracker. With 12 um plain channels there, global
+# routing found 1,729 nets crossing the column beside the tracker against
+# about 1,100 free tracks, and 24 um strips still left 448 tracks over.
+set top_die {544.0 340.0}
+set tracker_strip 28.0
 set top_edge_margin 2.0
 set top_channel 12.0
 

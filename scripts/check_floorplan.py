@@ -268,7 +268,7 @@ def check_orientation(layout, sizes, level, errors):
             if layout.components[name][3] != "N":
                 errors.append(f"{name} is {layout.components[name][3]}, wanted N")
     else:
-        wanted = {"u_bank0": "N", "u_bank1": "FN", "u_bank2": "FS", "u_bank3": "S", "u_tracker": "N"}
+        wanted = {"u_bank0": "N", "u_bank1": "FN", "u_bank2": "FS", "u_bank3": "S", "u_tracker": "FS"}
         for name, orient in wanted.items():
             if name not in layout.components:
                 errors.append(f"top has no {name}")

@@ -92,11 +92,17 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [dict get $macro_halo_x $level] -halo_width_y $macro_halo
 
 # Pins
-# Every port leaves on M4 through the east edge beside the band, one track
-# apart, since 403 pins at the usual two tracks would need 39 um.
-set band_top [expr {$row_y - $macro_halo}]
+# Every port leaves on M4 through the east edge, two tracks apart, over the
+# band and the pocket east of the data macros under the replacement macro
+# (403 pins need 39 um). One track apart in the band alone, they filled
+# every M4 track at the bank's edge, and the top's global routing overflowed
+# there.
+set pocket_top [expr {$plru_y - $macro_halo}]
 set pin_low [expr {$margin + 1.0}]
-set pin_high [expr {max($band_top, $pin_low + 24.0)}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
+set pin_high [expr {min($pocket_top, $pin_low + 42.0)}]
+if {$pin_high - $pin_low < 39.0} {
+  error "bank pins need 39 um of the east edge, found [format %.2f [expr {$pin_high - $pin_low}]] um"
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude top:* -exclude bottom:* -exclude left:* \
   -exclude right:0-$pin_low -exclude right:$pin_high-$die_height

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Starting utilization of each partition and the plain channels between partitions at the top."""
+"""Starting utilization of each partition and the plain channels between partitions at the top.
+
+A gap between partitions whose cells cover a tenth of it or more holds logic,
+so it is no plain channel and has no width limit; it is listed as a strip.
+"""
 import argparse
 import re
 from pathlib import Path
@@ -12,6 +16,7 @@ TARGETS = {"dir_bank": 0.62, "txn_tracker": 0.64}
 # moves the start by well under a point on either partition.
 TOLERANCE = 0.01
 CHANNEL_LIMIT_UM = 12.0
+STRIP_CELL_SHARE = 0.10
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -111,8 +116,21 @@ def channels(layout):
                 blocked = any(box[0] < between[2] and between[0] < box[2] and box[1] < between[3] and between[1] < box[3]
                               for name, box in blocks.items() if name not in (first, second))
                 if not blocked:
-                    found.append((first, second, "east-west" if axis == 0 else "north-south", gap))
+                    found.append((first, second, "east-west" if axis == 0 else "north-south", gap, between))
     return found
+
+
+def cell_share(layout, sizes, box):
+    """Share of a region that logic cells cover; taps, fill and decap do not count."""
+    covered = 0.0
+    for master, place in layout.components.values():
+        if place is None or master in TARGETS or PHYSICAL.match(master):
+            continue
+        width = min(place[2], box[2]) - max(place[0], box[0])
+        height = min(place[3], box[3]) - max(place[1], box[1])
+        if width > 0 and height > 0:
+            covered += width * height
+    return covered / ((box[2] - box[0]) * (box[3] - box[1]))
 
 
 def main():
@@ -150,10 +168,18 @@ def main():
             raise CannotRun(f"{args.top}: {expected} partitions placed")
         if not found:
             raise CannotRun(f"{args.top}: no channel between partitions")
-        for first, second, direction, gap in found:
-            print(f"{layout.name}: channel {first} to {second} ({direction}) {gap:.2f} um")
-        widest = max(gap for _, _, _, gap in found)
-        figures.append(f"widest channel {widest:.2f} um of {len(found)} (limit {CHANNEL_LIMIT_UM:.0f} um)")
+        plain = []
+        for first, second, direction, gap, box in found:
+            share = cell_share(layout, sizes, box)
+            kind = "strip" if share >= STRIP_CELL_SHARE else "channel"
+            print(f"{layout.name}: {kind} {first} to {second} ({direction}) {gap:.2f} um, "
+                  f"{100 * share:.0f}% covered by cells")
+            if kind == "channel":
+                plain.append(gap)
+        if not plain:
+            raise CannotRun(f"{args.top}: no plain channel between partitions")
+        widest = max(plain)
+        figures.append(f"widest plain channel {widest:.2f} um of {len(plain)} (limit {CHANNEL_LIMIT_UM:.0f} um)")
         if widest > CHANNEL_LIMIT_UM:
             misses.append("floorplan_figures_channels")
     finish("floorplan_figures", "; ".join(figures), misses)
