@@ -9,14 +9,14 @@ read_spef $out_dir/10_finish.spef
 # nets that they touch are routed again. Setup is repaired in the same call,
 # because hold buffers alone took the top's reorder-buffer head from -0.8 ps
 # of hold to -6.8 ps of setup.
-set before [llength [[ord::get_db_block] getInsts]]
 remove_fillers
+set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
-puts "eco: [expr {$added + 0}] cells added or removed beside the fill"
+puts "eco: $added cells added, net of any removed"
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $out_dir/11_eco.drc.rpt
 
