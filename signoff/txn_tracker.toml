@@ -51,3 +51,9 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+# tracker-level testbench: banks, hub and hosts around the tracker, checked against a model
+[[extra_bench]]
+top = "txn_tracker_tb"
+files = ["tests/tracker/txn_tracker_tb.sv"]
+plusargs = ["+test=tokens +seed=1", "+test=random +seed=1", "+test=random +seed=2", "+test=credits +seed=3", "+test=stray +seed=4", "+test=fence +seed=5", "+test=reset +seed=6", "+test=links +seed=7"]
