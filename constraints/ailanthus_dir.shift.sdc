@@ -1,8 +1,8 @@
 # Ailanthus-DIR top level, scan shift mode (ps, fF)
 
 # Shift clocks
-# Both clock ports run at 10 ns in phase while the chains shift. One hub chain
-# holds the APB-domain flops ahead of its core flops, so the two clocks are
+# Both clock ports run at 10 ns in phase while the chains shift. The APB-domain
+# flops close the last hub chain, after its core flops, so the two clocks are
 # timed together in this mode, crossings included.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]

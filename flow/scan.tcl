@@ -154,6 +154,35 @@ proc remove_unloaded {net} {
   }
 }
 
+# Clock port that reaches a flop, through clock gates and buffers
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next NULL
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc stitch_scan_chains {count first} {
   global sync_first_stage
   set block [ord::get_db_block]
@@ -166,7 +195,23 @@ proc stitch_scan_chains {count first} {
   if {[llength $flops] < $count} {
     error "scan: [llength $flops] scan flops for $count chains"
   }
-  set ordered [chain_order $flops]
+  # Both clocks shift in phase, and the APB tree is far shorter than the
+  # core's. A chain that stepped from an APB flop to a core flop would miss
+  # hold by the difference (300 ps at SS), so the APB flops close the last
+  # chain and the one step between the domains runs from core to APB.
+  set core_flops {}
+  set apb_flops {}
+  foreach flop $flops {
+    if {[clock_port $flop] eq "apb_pclk"} {
+      lappend apb_flops $flop
+    } else {
+      lappend core_flops $flop
+    }
+  }
+  set ordered [concat [chain_order $core_flops] [chain_order $apb_flops]]
+  if {[llength $apb_flops] > 0} {
+    puts "scan: [llength $apb_flops] flops on apb_pclk close the last chain"
+  }
   set in_width [llength [port_bits scan_in*]]
   set total [llength $ordered]
   set lengths {}

@@ -92,6 +92,7 @@ set sync_first_stage {*first_stage*}
 set setup_margin 0.0
 set hold_margin 0.010
 set eco_hold_margin 0.002
+set eco_setup_margin 0.012
 set max_utilization 85
 
 # Clock tree

@@ -8,11 +8,13 @@ read_spef $out_dir/10_finish.spef
 # (a scan input a few tenths of a ps short) and setup by sizing, and only the
 # nets that they touch are routed again. Setup is repaired in the same call,
 # because hold buffers alone took the top's reorder-buffer head from -0.8 ps
-# of hold to -6.8 ps of setup.
+# of hold to -6.8 ps of setup. The setup margin covers the difference
+# between this extraction and sign-off's, which read the top's res1_ready
+# path 10 ps worse.
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_utilization $max_utilization
+repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]

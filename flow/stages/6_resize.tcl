@@ -6,9 +6,13 @@ load_stage 5_scan_stitch
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 estimate_parasitics -placement
 
-# Partition inputs get a buffer each, so that no port drives logic directly.
+# Every port gets a buffer, so that no port meets logic directly. The
+# partitions' outputs leave from registers; the top has outputs that logic
+# drives (apb_pready, apb_pslverr, the result valids).
 if {$is_partition} {
   buffer_ports -inputs
+} else {
+  buffer_ports -inputs -outputs
 }
 
 # scan_en reaches every scan flop and clock gate; repair builds its buffer
