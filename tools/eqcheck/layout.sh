@@ -59,12 +59,13 @@ done
 # Netlist and reference
 # The chains end on scan_out, which the partitions' RTL ties low, so there that
 # port comes off both sides. At the top scan_out[11:0] carry the partitions'
-# chains through and stay compared, and only the hub's own chain ends are tied
-# low in the copy. With scan_en held low no scan path reaches the logic.
+# chains through and stay compared, and only the hub's own chain ends, which
+# reach their bits through port buffers from a flop, are tied low in the copy.
+# With scan_en held low no scan path reaches the logic.
 netlist_words=(--remove-port scan_out)
 reference_words=(--remove-port scan_out)
 if [[ $level == ailanthus_dir ]]; then
-  netlist_words=(--tie-assigned scan_out)
+  netlist_words=(--tie-assigned scan_out --tie-chain-end scan_out --block dir_bank --block txn_tracker)
   reference_words=(--blackbox dir_bank --blackbox txn_tracker)
 fi
 python3 "$templates/layout_netlist.py" "$pnr_dir/final.v" "$work_dir/in/net.v" --top "$level" \

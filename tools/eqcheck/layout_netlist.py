@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--tie-assigned", action="append", default=[])
+    parser.add_argument("--tie-chain-end", action="append", default=[])
+    parser.add_argument("--block", action="append", default=[])
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
@@ -72,6 +74,42 @@ def main():
             dropped[match.group(1)] += 1
             continue
         written.append(line)
+    # A chain stitched at this level reaches its bit of the scan output
+    # through buffers from a flop, while a partition's chain comes from the
+    # partition's pin. Each bit of the first kind is cut from its driver and
+    # tied low, as the RTL ties it.
+    if args.tie_chain_end:
+        text = "\n".join(written)
+        drivers = {}
+        pins_of = collections.defaultdict(list)
+        for match in re.finditer(r"^\s*(\S+)\s+(\\\S+ |\S+)\s*\((.*?)\);", text, re.M | re.S):
+            master, name, connections = match.groups()
+            for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", connections):
+                net = net.strip()
+                for part in net.strip("{}").split(","):
+                    pins_of[part.strip()].append(master)
+                if pin in ("Y", "Q", "QN"):
+                    drivers[net] = (master, dict(re.findall(r"\.(\w+)\(([^()]*)\)", connections)))
+        for port in args.tie_chain_end:
+            width = len(re.findall(rf"\b{re.escape(port)}\[\d+\]", header)) or 16
+            for bit in range(width):
+                net = f"{port}[{bit}]"
+                for _ in range(32):
+                    driver = drivers.get(net)
+                    if driver is None or not driver[0].startswith("BUF"):
+                        break
+                    net = driver[1]["A"].strip()
+                if any(master in args.block for master in pins_of[net]):
+                    continue
+                target = f".Y({port}[{bit}])"
+                if text.count(target) != 1:
+                    sys.exit(f"{args.netlist}: {text.count(target)} drivers of {port}[{bit}]")
+                text = text.replace(target, f".Y({port}_{bit}_cut)")
+                text = f" wire {port}_{bit}_cut;\n" + text
+                tie = f"assign {port}[{bit}] = 1'b0;"
+                text = re.sub(r"\bendmodule\s*$", f" {tie}\nendmodule\n", text)
+                tied.append(tie)
+        written = text.split("\n")
     missing = set(args.remove_port) - turned
     if missing:
         sys.exit(f"{args.netlist}: no output declaration of {' '.join(sorted(missing))}")
