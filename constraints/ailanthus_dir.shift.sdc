@@ -44,8 +44,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
 
+# The last hub chain ends on an APB-domain flop, so its scan output counts
+# from the APB tree.
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[15]}]
 set_input_delay {*}$apb -max 3000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 3000 $apb_outputs
@@ -57,3 +59,18 @@ set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# Scan flop data inputs
+# scan_en holds every scan flop's mux on SI while the chains shift, so no D
+# input is captured in this mode. The APB access words would otherwise be
+# timed into the core registers' D as if they were shifted, and miss hold by
+# the 320 ps between the two trees. Their setup stays bounded by one shift
+# period.
+set core_scan_data {}
+foreach register [all_registers -cells -clock [get_clocks clk]] {
+  if {[string match SDFH* [get_property $register ref_name]]} {
+    lappend core_scan_data [get_pins -of_objects $register -filter "name==D"]
+  }
+}
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -to $core_scan_data
+set_false_path -hold -from [get_clocks apb_pclk] -to $core_scan_data

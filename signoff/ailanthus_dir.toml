@@ -74,6 +74,13 @@ from = ["u_hub.u_regs.apb_error", "u_hub.u_regs.apb_rdata"]
 to = ["u_hub.u_apb.response_error_q", "u_hub.u_apb.apb_prdata"]
 reason = "the core loads the response at the edge at which the acknowledge rises and holds it until the next request; the APB side loads it only on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "other"
+from = ["u_hub.u_apb.core_index[3]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last scan chain ends on this APB-domain flop; its scan output is read only in shift mode, where both clocks run in phase and the output is timed against apb_pclk"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ailanthus_dir.func.sdc"]
