@@ -614,11 +614,16 @@ the spare latency cycles pays for a register at the east edge. Port budgets coun
 registers, so those registers must sit near the mean of the top's tree.
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
-the setup uncertainty in, is +36.7 ps in the bank, +32.0 ps in the tracker
-(72 um outline) and -36.2 ps at the top on the routed partitions' views. The
-bank routes with no violation and signs off its timing at +56.4 ps setup and
-+9.4 ps hold. The tracker routes with no violation at +14.7 ps setup. The run
-records give each run.
+the setup uncertainty in, is +26.2 ps in the bank, +25.0 ps in the tracker
+and -25.8 ps at the top. All three levels route with no router violation.
+At sign-off the bank has +56.4 ps setup and +9.8 ps hold, and the tracker
++40.7 ps and +1.0 ps. The top misses setup by 33.4 ps on one path
+group. ``res1_ready`` fans out to the load enables of about 100 result port
+registers, behind the input budget of 420 ps and the port buffer that every
+port needs, and no sizing closes the last tens of ps. A register for the
+ready (a two-entry skid stage in front of the result port) would remove the
+path, at the cost of an RTL change after the freeze. The run records give
+each run.
 
 Port budgets of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -803,38 +808,41 @@ Scan
 ----
 
 Scan is mux-D with 16 chains, stitched by placement inside each level, and the
-partitions' chains are brought out to top ports. Chain lengths are estimated
-from the flop counts above.
+partitions' chains are brought out to top ports. The lengths below are those
+of the routed layouts, as the scan shift check traces them.
 
 .. list-table::
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out`` bits
      - Level
-     - Flops per chain (estimate)
+     - Flops per chain
    * - 0, 1
      - ``u_bank0``
-     - 2,650
+     - 2,071 and 2,072
    * - 2, 3
      - ``u_bank1``
-     - 2,650
+     - 2,071 and 2,072
    * - 4, 5
      - ``u_bank2``
-     - 2,650
+     - 2,071 and 2,072
    * - 6, 7
      - ``u_bank3``
-     - 2,650
+     - 2,071 and 2,072
    * - 8 to 11
      - ``u_tracker``
-     - 2,300
+     - 3,467 and 3,468
    * - 12 to 15
      - hub
-     - 3,000
+     - 2,717
 
-The longest chain takes about 3,000 shift cycles, 30 us at 100 MHz. In shift
-mode both clocks run at 10 ns in phase and ``scan_en`` is 1. Hub chain 15
-holds the APB-domain flops ahead of its core flops, and that crossing is timed
-as a synchronous path in shift mode. No chain ends on a synchronizer's first
+The longest chain takes 3,468 shift cycles, about 35 us at 100 MHz. In shift
+mode both clocks run at 10 ns in phase and ``scan_en`` is 1. The APB clock
+tree is about 320 ps shorter than the core's at SS, so a step from an APB
+flop to a core flop would miss hold by that much. The APB-domain flops
+therefore close hub chain 15, after its core flops, and its one step between
+the domains runs from core to APB and is timed as a synchronous path in
+shift mode. No chain ends on a synchronizer's first
 stage. The reset synchronizers are not scanned.
 
 Clock gating
@@ -910,8 +918,21 @@ check ownership, data, order and deadlock, and they run
 with ``make model``. Among the questions they settle is whether RETRY can
 starve a requester, and so what the specification promises about it.
 
-The models' results, what each leaves out, and the decisions their writing
-required will be recorded in this section when they have run.
+Their results, what each leaves out, and the decisions their writing
+required are given in the document "Protocol models". RETRY can starve a
+requester in the model but cannot be forced, so hosts must back off, and the
+device keeps no queue of retried requesters.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c13e444`` ("Hub: result output register loads
+through an enable, not a clock gate"), the last change that the first full
+pass of layout and sign-off called for. From there every level routes with
+no router violation and the routed netlists are proved equal to this RTL.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. The change order below is the one change
+planned after sign-off.
 
 Change order
 ------------

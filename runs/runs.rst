@@ -37,19 +37,30 @@ bank, run again             10_finish    +45.1     0          +9.7       1      
 top, routed views           6_resize     -36.2     -437.8     -9.5       n/a       n/a    120,235          ``top_routed_views.rst``
 top, routed views, tree     7_cts        -157.8    -14,436.5  +0.1       n/a       n/a    121,024          ``top_routed_views.rst``
 top, routed views, route    8_grt        n/a       n/a        n/a        166,042   n/a                     ``top_routed_views.rst``
+bank, final build           11_eco       +48.0     0          +10.2      1         0      15,349           ``signoff_full.rst``
+tracker, final build        11_eco       +34.0     0          +1.6       317       0      13,793           ``signoff_full.rst``
+top, 28 um strips, final    11_eco       +3.5      0          +5.6       643       0      121,574          ``top_strips.rst``
+top, every port buffered    11_eco       -25.1     -394.4     +7.6       949       0      121,386          ``signoff_full.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
-The rows "tracker, M5 straps 10.8 um", "bank, run again" and the three
-"top, routed views" rows are the present state, all on the netlists of 23
-December 09:55. Both partitions are routed to ``10_finish`` with no router
-violation and their views come from there; the tracker still ends global
-routing 307 tracks over the derated capacity, all within real tracks, and
-misses hold by 0.3 ps on one scan input. The top places, and its tree runs,
-but its global route stops at 166,042 tracks of overflow in the 1.2 um gaps
-between the tracker and the banks. For the partitions the overflow column
-gives the figure after the repair at ``8_grt``, and WNS, TNS and hold are
-the last stage's. The floorplan check was not run on them. Hold before the
-tree is with ideal clocks. The top area counts the partitions as macros.
+The rows "bank, final build", "tracker, final build" and "top, every port
+buffered" are the present state: every level built again from an empty
+build folder on the netlists of the frozen RTL (``c13e444``), the partitions
+at the flow of ``c6cbf14`` and the top at ``a30c164`` (the partitions'
+hand-off files are byte-identical at both). The row "top, 28 um strips,
+final" is the same top before its ports were buffered and its APB flops
+moved to the end of the last scan chain. Every level routes with no router violation,
+and the ECO stage ends with setup and hold met. For each level the overflow
+column gives the tracks over the adjusted capacity after the repair at
+``8_grt``, all on gcell edges that still had free tracks, and WNS, TNS and
+hold are the ECO stage's. The area is movable plus fixed instance area
+inside the core, the top counting the partitions as macros. The whole
+sign-off runs on these layouts are in ``signoff_full.rst``.
+
+Earlier rows kept their own state: the partitions then stopped at
+``10_finish``, and the top's global route of "top, routed views, route"
+stopped at 166,042 tracks of overflow in the 1.2 um gaps between the
+tracker and the banks. Hold before the tree is with ideal clocks.
 
 Placed layouts
 --------------
@@ -71,3 +82,6 @@ Routed layouts
 
 .. image:: img/txn_tracker_routed.png
    :width: 15%
+
+.. image:: img/ailanthus_dir_routed.png
+   :width: 60%
