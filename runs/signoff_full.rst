@@ -100,15 +100,15 @@ Figures
 ==========================  ==============  ===============  ================
 Figure                      ``dir_bank``    ``txn_tracker``  ``ailanthus_dir``
 ==========================  ==============  ===============  ================
-Setup slack, SS             +56.4 ps        +40.7 ps         TOP_SETUP
-Hold slack, FF              +9.8 ps         +1.0 ps          TOP_HOLD
-Static IR drop              0.46%           0.81%            TOP_IR
-Power, TT, workload         87.2 mW         22.7 mW          TOP_POWER
-Deck violations             0               0                TOP_DRC
-Port skew, SS               7.1 ps          14.1 ps          TOP_SKEW
-Mutants caught, all         26 of 30        28 of 30         TOP_MUT
-Mutants caught, control     18 of 20        20 of 20         TOP_MUTC
-Lines, branches covered     100%, 99.3%     99.5%, 99.2%     TOP_COV
+Setup slack, SS             +56.4 ps        +40.7 ps         -33.4 ps
+Hold slack, FF              +9.8 ps         +1.0 ps          +6.7 ps
+Static IR drop              0.46%           0.81%            0.64%
+Power, TT, workload         87.2 mW         22.7 mW          9.3 mW
+Deck violations             0               0                0
+Port skew, SS               7.1 ps          14.1 ps          19.7 ps
+Mutants caught, all         26 of 30        28 of 30         27 of 30
+Mutants caught, control     18 of 20        20 of 20         17 of 20
+Lines, branches covered     100%, 99.3%     99.5%, 99.2%     99.4%, 98.8%
 ==========================  ==============  ===============  ================
 
 The bank's setup path runs from a way's update register to a data macro's
