@@ -38,4 +38,7 @@ for path in sources:
 missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != top.name]
 if missing:
     print("no layout for: " + " ".join(sorted(missing)[:20]))
-layout.write(out)  # noqa: F821
+# No timestamps, so that a rebuild from the same DEF gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)  # noqa: F821
