@@ -181,7 +181,6 @@ module hub_result_link
   ) u_port (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .async_rst_n(async_rst_n),
     .offer(queue_valid | rob_head_valid | rob_bypass_valid),
     .push(push),

@@ -1,6 +1,6 @@
-// Result link output register at the east edge, with a skid register in front.
-// The output stage pushes only while the skid register is empty, a registered
-// condition, so res_ready reaches nothing but the load of these two registers.
+// Result link output at the east edge: two entries in a ring. The output stage
+// pushes only while an entry is free, a registered condition, so res_ready
+// reaches nothing but the valid bits, the read pointer and the completion report.
 
 module hub_result_port
   import dir_pkg::*;
@@ -9,7 +9,6 @@ module hub_result_port
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic async_rst_n,
 
   // output stage
@@ -46,84 +45,73 @@ module hub_result_port
   localparam int HOST_LSB = ADDR_W + 16;
   localparam int ID_LSB = ADDR_W + 16 + 4 + 2 + 3;
 
-  logic out_valid;
-  logic skid_valid;
-  logic out_free;
-  logic skid_clk;
-  logic [WIDTH-1:0] out_data;
-  logic [WIDTH-1:0] skid_data;
-  logic out_completion;
-  logic skid_completion;
+  // Two result words wait here in a ring of two entries. res_ready reaches
+  // only the entries' valid bits, the read pointer and the completion report;
+  // the words load from push alone and leave through a multiplexer that a
+  // register selects. (A single output register with a skid register in front
+  // made res_ready the load enable of every output bit, and sign-off setup
+  // missed by 33.4 ps on those enables.)
+  logic [1:0] out_valid;
+  logic out_read;
+  logic out_write;
+  logic [1:0][WIDTH-1:0] out_word;
+  logic [1:0] out_completion;
+  logic head_valid;
+  logic pop;
 
-  assign out_free = !out_valid | res_ready;
-  assign room = !skid_valid;
+  assign head_valid = |out_valid;
+  assign pop = head_valid & res_ready;
+  assign room = !(&out_valid);
 
-  // valid bits
+  // valid bits and pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      out_valid <= !out_free | skid_valid | push;
-      skid_valid <= !out_free & (skid_valid | push);
-    end
-  end
-
-  // completion marks travel with their words
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_completion <= 1'b0;
-      skid_completion <= 1'b0;
+      out_valid <= 2'b00;
+      out_read <= 1'b0;
+      out_write <= 1'b0;
       completion_sent <= 1'b0;
     end else begin
-      if (out_free) begin
-        out_completion <= skid_valid ? skid_completion : push & push_completion;
+      for (int i = 0; i < 2; i++) begin
+        if (push && out_write == 1'(i)) begin
+          out_valid[i] <= 1'b1;
+        end else if (pop && out_read == 1'(i)) begin
+          out_valid[i] <= 1'b0;
+        end
+      end
+      if (pop) begin
+        out_read <= !out_read;
       end
       if (push) begin
-        skid_completion <= push_completion;
+        out_write <= !out_write;
       end
-      completion_sent <= res_valid & res_ready & out_completion;
+      completion_sent <= res_valid & res_ready & out_completion[out_read];
+    end
+  end
+
+  // words and their completion marks, loaded by push alone
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (push && out_write == 1'(i)) begin
+        out_word[i] <= push_data;
+        out_completion[i] <= push_completion;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    completion_sent_id <= out_data[ID_LSB +: ID_W];
-  end
-
-  // skid register
-  dir_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(push),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= push_data;
-  end
-
-  // The output register loads through an enable, not a clock gate, because
-  // res_ready arrives late in the cycle and a gate's enable is timed against
-  // the gate's earlier clock.
-  logic out_load;
-
-  assign out_load = out_free & (skid_valid | offer);
-
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= skid_valid ? skid_data : push_data;
-    end
+    completion_sent_id <= out_word[out_read][ID_LSB +: ID_W];
   end
 
   // Only the result bits that carry information are stored. Reserved bits and
   // the unused top of bi_id leave as zero.
-  assign res_valid = out_valid & port_enable;
-  assign res_data = {(RES_W-WIDTH)'(0), out_data};
+  assign res_valid = head_valid & port_enable;
+  assign res_data = {(RES_W-WIDTH)'(0), out_word[out_read]};
 
-  assign held_valid = {skid_valid, out_valid};
-  assign held_host = {skid_data[HOST_LSB +: 4], out_data[HOST_LSB +: 4]};
+  // the head first, then the word behind it
+  assign held_valid = {&out_valid, head_valid};
+  assign held_host = {out_word[!out_read][HOST_LSB +: 4], out_word[out_read][HOST_LSB +: 4]};
 
-  // pushes only into an empty skid register
+  // pushes only while an entry is free
   push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> room);
 
   push_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> offer);
