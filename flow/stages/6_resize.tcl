@@ -13,6 +13,22 @@ if {$is_partition} {
   buffer_ports -inputs
 } else {
   buffer_ports -inputs -outputs
+
+  # Setup repair removes buffers that it finds idle, port buffers too (it took
+  # apb_presetn's), so the buffer on each port net is kept.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
 }
 
 # scan_en reaches every scan flop and clock gate; repair builds its buffer
