@@ -44,8 +44,10 @@ own-checks:
 FLAT_TOP ?= ailanthus_dir
 FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
-FLAT_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(CHECK_SIGNOFF)/$(level)/layout/final.v)
-flat_spef = $(CHECK_SIGNOFF)/$(1)/parasitics/$(2).spef
+FLAT_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(call stage_netlist,$(level)))
+# The layout flow's own extraction of its last stage. ASAP7 has one set of
+# extraction rules, so both corners read the same file.
+flat_spef = $(CHECK_PNR)/$(1)/$(CHECK_STAGE).spef
 FLAT_TOP_SPEF_slow ?= $(call flat_spef,ailanthus_dir,slow)
 FLAT_TOP_SPEF_fast ?= $(call flat_spef,ailanthus_dir,fast)
 flat_blocks = $(foreach bank,0 1 2 3,u_bank$(bank) $(call flat_spef,dir_bank,$(1))) u_tracker $(call flat_spef,txn_tracker,$(1))
@@ -54,7 +56,7 @@ FLAT_BLOCK_SPEFS_fast ?= $(call flat_blocks,fast)
 FLAT_SDC_func ?= constraints/ailanthus_dir.func.sdc
 FLAT_SDC_shift ?= constraints/ailanthus_dir.shift.sdc
 
-check-flat-timing:
+check-flat-timing: $(FLAT_NETLISTS)
 	@rm -rf $(CHECK_DIR)/flat_timing
 	@mkdir -p $(CHECK_DIR)/flat_timing
 	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
