@@ -244,6 +244,9 @@ module txn_tracker_tb;
   bit k_pause /*verilator public_flat_rw*/ = 0;
   logic [BANKS-1:0] k_banks /*verilator public_flat_rw*/ = '1;
   bit k_gate_check /*verilator public_flat_rw*/ = 0;
+  // requester and link of a deferred allocation by plan, from its BI-ID's uses
+  bit k_req_plan /*verilator public_flat_rw*/ = 0;
+  int plan_uses [BIIDS];
 
   // Requests from the test to the driver
   bit fence_request /*verilator public_flat_rw*/ = 0;
@@ -725,6 +728,20 @@ module txn_tracker_tb;
     return -1;
   endfunction
 
+  // The hosts whose number has an even count of ones: 0 3 5 6 9 10 12 15. A
+  // host one bit away from one of them is not among them.
+  function automatic int even_host(int index);
+    int found;
+    found = 0;
+    for (int host = 0; host < HOSTS; host++) begin
+      if ($countones(4'(host)) % 2 == 0) begin
+        if (found == index) return host;
+        found++;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic alloc_t make_allocation(int bank, int id, int requester, bit victim);
     alloc_t entry;
     logic [HOSTS-1:0] mask;
@@ -773,6 +790,13 @@ module txn_tracker_tb;
         bit victim;
         alloc_t entry;
         requester = pick_host(k_requesters);
+        if (k_req_plan) begin
+          // use n of a BI-ID: the (ID + n)-th host of even parity, on link 0 or 1
+          // for uses 0 to 7 and the other link for uses 8 to 15
+          requester = even_host((int'(token_of[bank]) + plan_uses[token_of[bank]]) % 8);
+          request_link[requester] = ((plan_uses[token_of[bank]] / 8) + int'(token_of[bank])) % 2;
+          plan_uses[token_of[bank]]++;
+        end
         if (requester >= 0) begin
           id = token_of[bank];
           victim = chance(k_victim);
@@ -1498,6 +1522,54 @@ module txn_tracker_tb;
       if (quiet < 20) fail($sformatf("bank %0d alone filled only %0d BI-IDs", bank, in_use));
     end
     free_all_ids();
+
+    // Open deferred entries per requester at every BI-ID: each ID is deferred
+    // and freed on each link by each host of even parity, sixteen uses of every
+    // ID. The deferred entries of one round are held until every ID has been
+    // used once more, so that each round takes every ID. A host and a host one
+    // bit away never both take part, so a count that a wrong requester bit of
+    // one ID moves (the freeing host's count kept, or another host's taken) is
+    // never moved back. The fences of all hosts that follow, with no new
+    // allocation, are acknowledged only once every host's count is zero
+    // ("Partition interfaces", Fences and sweeps).
+    k_banks = '1;
+    k_victim = 0;
+    k_credit_min = 1;
+    k_credit_max = 2;
+    k_done_max = 3;
+    k_reply_max = 4;
+    k_defer_max = 6;
+    k_density = 5;
+    for (int id = 0; id < BIIDS; id++) plan_uses[id] = 0;
+    k_req_plan = 1;
+    k_defer_hold = 100;
+    k_alloc = 100;
+    begin
+      int target;
+      int least;
+      target = 1;
+      for (int waited = 0; waited < 12000 && target <= 16; waited++) begin
+        run(1);
+        least = plan_uses[0];
+        for (int id = 1; id < BIIDS; id++) if (plan_uses[id] < least) least = plan_uses[id];
+        if (least >= target) begin
+          release_holds(100, 20);
+          target++;
+        end
+      end
+      if (target <= 16) fail($sformatf("requester plan reached only %0d uses of every BI-ID", target - 1));
+    end
+    free_all_ids();
+    k_req_plan = 0;
+    k_done_max = 20;
+    k_reply_max = 12;
+    k_defer_max = 20;
+    k_density = 10;
+    k_alloc = 0;
+    k_defer_hold = 0;
+    k_step = 90;
+    fence_hosts('1, 6);
+
     k_alloc = 100;
     k_banks = '1;
     k_credit_min = 1;
