@@ -15,18 +15,30 @@ if {$is_partition} {
   buffer_ports -inputs -outputs
 
   # Setup repair removes buffers that it finds idle, port buffers too (it took
-  # apb_presetn's), so the buffer on each port net is kept.
+  # apb_presetn's, which synthesis had put there), so the one buffer on each
+  # port net is kept. Buffers behind tie cells, on the constant outputs, stay
+  # free for the repair of their tie nets.
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1} {
-      set inst [[lindex $iterms 0] getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
       }
+    }
+    if {!$tied} {
+      $inst setDoNotTouch 1
     }
   }
 }
