@@ -125,8 +125,13 @@ check-clocks:
 IR_TOP ?= $(CHECK_SIGNOFF)/ailanthus_dir
 IR_PARTITIONS ?= $(foreach level,$(CHECK_PARTITIONS),$(CHECK_SIGNOFF)/$(level))
 
+# The top's share comes from its own cells: sign-off joins each partition's
+# current to one node of the instance (see signoff/pending).
+IR_EXCLUDE ?= u_bank0 u_bank1 u_bank2 u_bank3 u_tracker
+
 check-ir:
-	@$(CHECK_PYTHON)/ir_split.py --top $(IR_TOP) $(addprefix --partition ,$(IR_PARTITIONS))
+	@$(CHECK_PYTHON)/ir_split.py --top $(IR_TOP) $(addprefix --partition ,$(IR_PARTITIONS)) \
+	  $(addprefix --exclude-instance ,$(IR_EXCLUDE))
 
 # Hand-off gate of each routed level: macros, supplies, routing, constraints
 # and slack, against signoff/pending

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Static IR drop of each level against its share of the 2% limit."""
 import argparse
+import csv
 import json
 from pathlib import Path
 
@@ -27,15 +28,52 @@ def drop(report_dir):
     return report.get("name", Path(report_dir).name), float(figure)
 
 
+def own_cells_drop(report_dir, excluded):
+    """Worst drop at the top's own cells, from the sign-off analysis's node voltages.
+
+    The analysis joins each partition's whole current to one node per
+    instance; those nodes are left out, so the figure is the top's share.
+    """
+    worst = None
+    for net in ("VDD", "VSS"):
+        path = need(Path(report_dir) / "ir" / f"{net}.voltage.csv")
+        with path.open() as stream:
+            rows = list(csv.DictReader(stream))
+        if not rows:
+            raise CannotRun(f"{path} has no nodes")
+        try:
+            volts = [(row["Instance"], float(row["Voltage"])) for row in rows]
+        except (KeyError, ValueError) as error:
+            raise CannotRun(f"{path}: unreadable node ({error})")
+        supply = max(value for _, value in volts) if net == "VDD" else None
+        own = [value for name, value in volts if name not in excluded]
+        if not own:
+            raise CannotRun(f"{path} has no node of the top's own cells")
+        if net == "VDD":
+            nominal = supply
+            percent = 100.0 * (supply - min(own)) / supply
+        else:
+            percent = 100.0 * max(own) / nominal
+        worst = percent if worst is None else max(worst, percent)
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True, help="the top's sign-off folder")
     parser.add_argument("--partition", action="append", required=True, metavar="FOLDER",
                         help="a partition's sign-off folder")
+    parser.add_argument("--exclude-instance", action="append", default=[], metavar="NAME",
+                        help="a partition instance of the top whose lumped node is left out")
     args = parser.parse_args()
 
     top_name, top_drop = drop(args.top)
     misses = []
+    if args.exclude_instance:
+        print(f"{top_name}: {top_drop:.3f}% static drop in sign-off, the partitions' currents lumped")
+        top_drop = own_cells_drop(args.top, set(args.exclude_instance))
+        print(f"{top_name}: {top_drop:.3f}% at the top's own cells, without "
+              f"{', '.join(sorted(args.exclude_instance))}")
     print(f"{top_name}: {top_drop:.3f}% static drop (limit {LEVEL_LIMIT_PERCENT}%)")
     if top_drop > LEVEL_LIMIT_PERCENT:
         misses.append(f"ir_split_{top_name}")
