@@ -76,10 +76,10 @@ reason = "the core loads the response at the edge at which the acknowledge rises
 
 [[crossing]]
 scheme = "other"
-from = ["u_hub.u_apb.core_index[3]"]
+from = ["u_hub.u_apb.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last scan chain ends on this APB-domain flop; its scan output is read only in shift mode, where both clocks run in phase and the output is timed against apb_pclk"
+reason = "the last scan chain ends on one of the APB-domain flops, whichever placement puts last; its scan output is read only in shift mode, where both clocks run in phase and the output is timed against apb_pclk"
 
 [[mode]]
 name = "func"
