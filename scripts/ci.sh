@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous-integration sequence: sign-off's function checks, synthesis,
+# Continuous-integration sequence: sign-off's function checks with mutants, synthesis,
 # equivalence, layout of every level through routing and its last fixes,
 # early sign-off, the floorplan check, the hand-off gate of each routed level
 # and equivalence of the routed netlists. Every step runs; the closing line counts them.
@@ -37,7 +37,7 @@ signoff_step() {
 }
 
 levels="dir_bank txn_tracker ailanthus_dir"
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 for level in $levels; do
   signoff_step "function-$level" "signoff/$level.toml" --only "$function_checks" --out "build/signoff/ci-function-$level"
