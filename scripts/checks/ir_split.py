@@ -20,7 +20,7 @@ def drop(report_dir):
     if report.get("early"):
         raise CannotRun(f"{path} is an early run, which has no drop analysis")
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         raise CannotRun(f"{path}: the ir check did not run")
     figure = report.get("figures", {}).get("ir_drop_pct", check.get("figures", {}).get("ir_drop_pct"))
     if not isinstance(figure, (int, float)):
