@@ -3,19 +3,19 @@ ailanthus_dir,bench_idle_latency_cycles,11
 ailanthus_dir,bench_lookups_per_cycle,2
 ailanthus_dir,bench_random_lookups_per_cycle,0.447
 ailanthus_dir,bench_sweep_cycles_per_set,6.79
-ailanthus_dir,cell_area_um2,7702.29
+ailanthus_dir,cell_area_um2,7626.21
 ailanthus_dir,core_area_um2,183016
 ailanthus_dir,die_area_um2,184960
 ailanthus_dir,excepted_endpoints,256
 ailanthus_dir,exceptions,16
-ailanthus_dir,hold_slack_ns,0.006694
+ailanthus_dir,hold_slack_ns,0.00397
 ailanthus_dir,max_delays_ns,10.8333
 ailanthus_dir,period_ns,0.8333
-ailanthus_dir,power_mw,9.2861
-ailanthus_dir,setup_slack_ns,-0.033398
-ailanthus_dir,synth_cells,31044
-ailanthus_dir,timed_endpoints,46978
-ailanthus_dir,wire_length_um,649311
+ailanthus_dir,power_mw,381.587
+ailanthus_dir,setup_slack_ns,0.037102
+ailanthus_dir,synth_cells,30727
+ailanthus_dir,timed_endpoints,46990
+ailanthus_dir,wire_length_um,629013
 dir_bank,bench_idle_latency_cycles,11
 dir_bank,bench_lookups_per_cycle,2
 dir_bank,bench_random_lookups_per_cycle,0.447
@@ -27,7 +27,7 @@ dir_bank,excepted_endpoints,0
 dir_bank,exceptions,2
 dir_bank,hold_slack_ns,0.009799
 dir_bank,period_ns,0.8333
-dir_bank,power_mw,87.2233
+dir_bank,power_mw,87.194
 dir_bank,setup_slack_ns,0.05643
 dir_bank,synth_cells,18052
 dir_bank,timed_endpoints,19432
