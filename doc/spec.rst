@@ -282,7 +282,7 @@ The first synthesis of the full RTL at ``WAYS = 16`` gave far fewer cells in
 the banks than these estimates. The bank needs no 1,024-bit write register (the
 new-entry register holds until the write edge and feeds the encoders), and one
 payload register serves two stages, because operations enter every other
-cycle. The table gives the synthesis of the present RTL (``make synth``) and
+cycle. The table gives the synthesis of the present RTL (``make synth`` at ``a6edcda``) and
 the outlines that the layout flow derives from it at the starting utilization.
 
 .. list-table:: Cells at synthesis (WAYS = 16)
@@ -296,26 +296,26 @@ the outlines that the layout flow derives from it at the starting utilization.
      - Starting utilization
    * - ``dir_bank`` (each)
      - 17,906
-     - 17,972
+     - 18,061
      - 3.2%
      - 201.2 x 117.7 um
      - 62.3%
    * - ``txn_tracker``
      - 67,917
-     - 76,690
-     - 7.8%
+     - 75,365
+     - 8.9%
      - 81.1 x 227.9 um
      - 64.3%
    * - hub (top's own cells)
      - 31,512
-     - 30,789
-     - 4.3%
+     - 30,732
+     - 2.8%
      - 544 x 340 um die
      - not set
    * - all levels
      - about 171,000
-     - 179,367
-     - 5.4%
+     - 178,341
+     - 5.6%
      -
      -
 
@@ -617,13 +617,14 @@ Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 the setup uncertainty in, is +26.2 ps in the bank, +25.0 ps in the tracker
 and -25.8 ps at the top. All three levels route with no router violation.
 At sign-off the bank has +56.4 ps setup and +9.8 ps hold, and the tracker
-+40.7 ps and +1.0 ps. The top misses setup by 33.4 ps on one path
-group. ``res1_ready`` fans out to the load enables of about 100 result port
-registers, behind the input budget of 420 ps and the port buffer that every
-port needs, and no sizing closes the last tens of ps. A register for the
-ready (a two-entry skid stage in front of the result port) would remove the
-path, at the cost of an RTL change after the freeze. The run records give
-each run.
++40.7 ps and +1.0 ps. The top first missed setup by 33.4 ps, because
+``res1_ready`` was the load enable of about 100 result port registers, behind
+the input budget of 420 ps and the port buffer that every port needs. The
+result port now keeps its two words in a ring of two entries, which load
+from the output stage alone and leave through a multiplexer that a read
+pointer selects, so the ready reaches only the valid bits, the pointer and
+the completion report. The top then meets setup and hold at sign-off. The
+run records give each run.
 
 Port budgets of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,7 +672,7 @@ captured.
    * - 8
      - hub reorder buffer (bypassed at its head)
    * - 9
-     - result output register, ``res*_valid`` high in cycle 10
+     - result port entry, ``res*_valid`` high in cycle 10
 
 Ten cycles are planned against the specification's 13. A lookup that reaches
 B1 in a write slot of its bank waits one cycle, so without contention the
@@ -931,8 +932,10 @@ through an enable, not a clock gate"), the last change that the first full
 pass of layout and sign-off called for. From there every level routes with
 no router violation and the routed netlists are proved equal to this RTL.
 A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. The change order below is the one change
-planned after sign-off.
+failing test, named in its commit. One such change followed: the result
+port's ring of two entries (``a6edcda``), for the top's setup miss of
+33.4 ps from ``res1_ready`` in its whole sign-off run. The change order below
+is the one change planned after sign-off.
 
 Change order
 ------------

@@ -41,21 +41,26 @@ bank, final build           11_eco       +48.0     0          +10.2      1      
 tracker, final build        11_eco       +34.0     0          +1.6       317       0      13,793           ``signoff_full.rst``
 top, 28 um strips, final    11_eco       +3.5      0          +5.6       643       0      121,574          ``top_strips.rst``
 top, every port buffered    11_eco       -25.1     -394.4     +7.6       949       0      121,386          ``signoff_full.rst``
+top, result port ring       11_eco       +27.8     0          +4.6       65        0      121,121          ``top_result_port.rst``
+top, port buffers kept      11_eco       +20.9     0          +4.3       75        0      121,218          ``top_result_port.rst``
+top, tie buffers free       11_eco       +30.5     0          +4.7       66        0      121,071          ``top_result_port.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
-The rows "bank, final build", "tracker, final build" and "top, every port
-buffered" are the present state: every level built again from an empty
-build folder on the netlists of the frozen RTL (``c13e444``), the partitions
-at the flow of ``c6cbf14`` and the top at ``a30c164`` (the partitions'
-hand-off files are byte-identical at both). The row "top, 28 um strips,
-final" is the same top before its ports were buffered and its APB flops
-moved to the end of the last scan chain. Every level routes with no router violation,
-and the ECO stage ends with setup and hold met. For each level the overflow
-column gives the tracks over the adjusted capacity after the repair at
-``8_grt``, all on gcell edges that still had free tracks, and WNS, TNS and
-hold are the ECO stage's. The area is movable plus fixed instance area
-inside the core, the top counting the partitions as macros. The whole
-sign-off runs on these layouts are in ``signoff_full.rst``.
+The rows "bank, final build", "tracker, final build" and "top, tie buffers
+free" are the present state: every level built again from an empty build
+folder, the partitions on the netlists of the frozen RTL (``c13e444``) and
+the top on those of ``a6edcda``, at the flow of ``70cfd20``. The partitions'
+hand-off files are byte-identical to those of the builds at ``c6cbf14`` and
+``a30c164``. The rows "top, every port buffered", "top, result port ring"
+and "top, port buffers kept" are the top's earlier states, each judged by a
+whole sign-off run (``signoff_full.rst``, ``top_result_port.rst``). Every
+level routes with no router violation, and the ECO stage ends with setup
+and hold met. For each level the overflow column gives the tracks over the
+adjusted capacity after the repair at ``8_grt``, all on gcell edges that
+still had free tracks (for the last three top rows, the final count of that
+stage's log), and WNS, TNS and hold are the ECO stage's. The area is movable
+plus fixed instance area inside the core, the top counting the partitions
+as macros.
 
 Earlier rows kept their own state: the partitions then stopped at
 ``10_finish``, and the top's global route of "top, routed views, route"
