@@ -39,8 +39,14 @@ signoff_step() {
 levels="dir_bank txn_tracker ailanthus_dir"
 function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
+# The function checks run beside synthesis and layout, on two cores each
+function_cores=${CI_FUNCTION_CORES:-2}
+function_start=$SECONDS
+declare -A function_jobs
 for level in $levels; do
-  signoff_step "function-$level" "signoff/$level.toml" --only "$function_checks" --out "build/signoff/ci-function-$level"
+  signoff run "signoff/$level.toml" --only "$function_checks" -j "$function_cores" \
+    --out "build/signoff/ci-function-$level" >"$log_dir/function-$level.log" 2>&1 &
+  function_jobs[$level]=$!
 done
 
 step synth make synth
@@ -49,6 +55,18 @@ step equiv make equiv
 for level in dir_bank txn_tracker ailanthus_dir; do
   step "layout-$level" make "ci-layout-$level"
   signoff_step "early-$level" "signoff/$level.toml" --early "$(make -s print-ci-def-$level)" --out "build/signoff/ci-early-$level"
+done
+
+for level in $levels; do
+  if wait "${function_jobs[$level]}"; then
+    passed=$((passed + 1))
+    echo "step function-$level: pass ($((SECONDS - function_start)) s from the start of the function checks)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("function-$level")
+    echo "step function-$level: FAIL"
+    tail -25 "$log_dir/function-$level.log" | sed 's/^/    /'
+  fi
 done
 
 step floorplan-check make check-floorplan
