@@ -1,7 +1,7 @@
 Ailanthus-DIR integration notes
 ===============================
 
-Ailanthus-DIR is delivered as one hard block of 490 x 306 um in ASAP7. The
+Ailanthus-DIR is delivered as one hard block of 544 x 340 um in ASAP7. The
 CXL transaction layer abuts its west edge, the media controllers sit across a
 channel to the east, and the APB host and the scan controller connect on the
 north edge. Port behaviour is specified in "Ailanthus-DIR interface". These
@@ -87,7 +87,11 @@ run north to south over the whole die. The partitions inside bring their
 supplies out as M6 straps, which the M7 straps join. The chip's grid must
 connect to every M7 strap from above. The specification's static IR drop of
 2% per rail is met from those pins down, 1% in the top and 1% in each
-partition, so the chip's own drop to the M7 straps comes on top of it.
+partition, so the chip's own drop to the M7 straps comes on top of it. The
+top's own cells drop 0.62% and the tracker 0.81%, with 381.6 mW in the
+block at the typical corner. The sign-off analysis of the whole block reads
+3.27%, because it feeds each partition's current in at the middle of the
+partition's supply pins (see the run records).
 
 Links
 -----
