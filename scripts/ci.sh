@@ -39,15 +39,21 @@ signoff_step() {
 levels="dir_bank txn_tracker ailanthus_dir"
 function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# The function checks run beside synthesis and layout, on two cores each
-function_cores=${CI_FUNCTION_CORES:-2}
-function_start=$SECONDS
-declare -A function_jobs
-for level in $levels; do
-  signoff run "signoff/$level.toml" --only "$function_checks" -j "$function_cores" \
-    --out "build/signoff/ci-function-$level" >"$log_dir/function-$level.log" 2>&1 &
-  function_jobs[$level]=$!
-done
+# The function checks run one level after another in the background, beside
+# synthesis and layout, and are collected before the floorplan check.
+function_cores=${CI_FUNCTION_CORES:-8}
+(
+  for level in $levels; do
+    start=$SECONDS
+    if signoff run "signoff/$level.toml" --only "$function_checks" -j "$function_cores" \
+        --out "build/signoff/ci-function-$level" >"$log_dir/function-$level.log" 2>&1; then
+      echo "pass $((SECONDS - start))" >"$log_dir/function-$level.status"
+    else
+      echo "FAIL $((SECONDS - start))" >"$log_dir/function-$level.status"
+    fi
+  done
+) &
+function_job=$!
 
 step synth make synth
 step equiv make equiv
@@ -57,10 +63,12 @@ for level in dir_bank txn_tracker ailanthus_dir; do
   signoff_step "early-$level" "signoff/$level.toml" --early "$(make -s print-ci-def-$level)" --out "build/signoff/ci-early-$level"
 done
 
+wait "$function_job"
 for level in $levels; do
-  if wait "${function_jobs[$level]}"; then
+  read -r verdict seconds <"$log_dir/function-$level.status" || verdict=missing
+  if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
-    echo "step function-$level: pass ($((SECONDS - function_start)) s from the start of the function checks)"
+    echo "step function-$level: pass ($seconds s)"
   else
     failed=$((failed + 1))
     failed_steps+=("function-$level")
