@@ -87,18 +87,34 @@ bench:
 model:
 	bash murphi/run.sh
 
-# Sign-off of every level from its GDS, one whole run at a time, then the
-# project's own checks. The partitions go first, since the top reads their
-# views, GDS and reports, and the second revision follows the base. Outside CI.
+# Sign-off of every level from its GDS, then the project's own checks. Each
+# run has its own folder and log under build/signoff. The top waits for the
+# partitions, since it reads their views, GDS and reports, and the second
+# revision's top waits for the changed bank. Outside CI.
 SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 3
+SIGNOFF_RUNS := $(LEVELS) dir_bank_eco ailanthus_dir_eco
 
 signoff: pnr-gds eco
-	@failed=0; \
-	for level in $(LEVELS) dir_bank_eco ailanthus_dir_eco; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_RUNS)); \
+	failed=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "$$run: $$(tail -n 1 build/signoff/$$run.log), exit $$(cat build/signoff/$$run.status), $$(tail -n 1 build/signoff/$$run.time) s"; \
+	  [ "$$(cat build/signoff/$$run.status)" = 0 ] || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	[ $$failed -eq 0 ]
+
+signoff-%: FORCE
+	@mkdir -p build/signoff
+	@rm -f build/signoff/$*.status
+	@/usr/bin/time -f %e -o build/signoff/$*.time \
+	  signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	echo $$? > build/signoff/$*.status
+	@echo "$*: $$(tail -n 1 build/signoff/$*.log)"
+
+signoff-ailanthus_dir: signoff-dir_bank signoff-txn_tracker
+signoff-ailanthus_dir_eco: signoff-dir_bank_eco signoff-txn_tracker
 
 # Design descriptions for sign-off, generated from the file lists
 designs:
