@@ -379,8 +379,11 @@ snooped. Both models take the change (``ECO``) as the bank decodes it:
 * A READ S on an S line with other live sharers adds h. Otherwise the request
   is deferred, and only the other live sharers are snooped.
 * The stored vector is not masked. A DEFER and a shared grant leave fenced
-  hosts in it for the sweep, and EVICT and WRITEBACK decide on it as in the
-  base design.
+  hosts in it for the sweep.
+* EVICT and WRITEBACK take h out of the vector as in the base design, but the
+  line becomes invalid once no live sharer is left, as the next sweep would
+  make it. The bank takes both decisions from one flag of each way, which
+  leaves out the requester and every fenced host.
 
 Two switches give the naive forms of the rule. With ``FIX_ECO_HIT_WAY`` off an
 empty masked vector is taken as a miss and allocates a free way. With

@@ -114,5 +114,12 @@ build/eco/equiv-layout/dir_bank/proved: build/eco/equiv-layout/dir_bank/inputs.s
 
 equiv-eco: build/eco/equiv-layout/dir_bank/proved
 
+# Base cells that the patch removes, excepted from the frozen placement of
+# the changed bank's sign-off
+ECO_FROZEN := $(ECO_PATCH)/frozen.toml
+
+$(ECO_FROZEN): $(ECO_PATCH)/patch.tcl scripts/eco/frozen_except.py
+	@python3 scripts/eco/frozen_except.py $(ECO_PATCH)/patch.json > $@.tmp && mv $@.tmp $@
+
 # The second revision, to GDS and views
-eco: eco-gds eco-views equiv-eco
+eco: eco-gds eco-views equiv-eco $(ECO_FROZEN)

@@ -8,7 +8,20 @@
    FIX_REENABLE: true;    -- re-enable waits until no result or open entry names the host
    HOST_WB_FIRST: true;   -- a host answers a BISnp only after its write-back is acknowledged
  
-@@ -536,34 +537,30 @@
+@@ -522,7 +523,11 @@
+     end;
+     if w < NWAY then
+       dir[w].sh[h] := false;
+-      if MaskEmpty(dir[w].sh) & !dir[w].pend then ClearWay(w); end;
++      -- the changed bank ends a line whose live sharers are gone, as a sweep would
++      for g: Host do
++        if ECO then sh[g] := dir[w].sh[g] & live[g]; else sh[g] := dir[w].sh[g]; end;
++      end;
++      if MaskEmpty(sh) & !dir[w].pend then ClearWay(w); end;
+     end;
+     PushRob(ResultMsg(R_ACK, h, m.line));
+ 
+@@ -536,34 +541,30 @@
        if ECO then sh[g] := dir[w].sh[g] & live[g]; else sh[g] := dir[w].sh[g]; end;
      end;
  
@@ -58,7 +71,7 @@
        if m.op = Q_RDE then
          dir[w].excl := true;
          PushRob(GrantData(h, m.line, R_GRANT, C_E));
-@@ -597,7 +594,6 @@
+@@ -597,7 +598,6 @@
            PushSnp(g, SNP_DATA, m.line, b);
          end;
        end;
@@ -76,15 +89,19 @@
  
  type
    SetIdx: 0 .. SETS - 1;
-@@ -212,7 +213,6 @@
+@@ -212,9 +213,9 @@
    if t = RQ_EVICT then
      if hit < WAYS then
        alias e: dir[s][hit] do
 -        e.sh := Sharers(e);
          e.sh[h] := false;
-         if Empty(e.sh) & !e.pend then ClearWay(s, hit); end;
+-        if Empty(e.sh) & !e.pend then ClearWay(s, hit); end;
++        -- the changed bank ends a line whose live sharers are gone, as a sweep would
++        if Empty(Sharers(e)) & !e.pend then ClearWay(s, hit); end;
        end;
-@@ -224,29 +224,23 @@
+     end;
+     return;
+@@ -224,29 +225,23 @@
    if !miss then
      alias e: dir[s][hit] do
        sh := Sharers(e);
@@ -130,7 +147,7 @@
            return;  -- GRANT
          end;
          tok := NBI;
-@@ -260,7 +254,6 @@
+@@ -260,7 +255,6 @@
          ent[tok].req := h;
          ent[tok].excl := (t = RQ_RDE);
          e.pend := true;

@@ -11,6 +11,49 @@ it to a copy of the base database in ``flow/stages/12_change.tcl``, routes the
 changed nets, writes views and GDS, assembles the base top with the changed
 bank, and proves the routed netlist equal to the changed RTL.
 
+Where the mask goes
+-------------------
+
+The first two forms of the change took the mask in B4, as the specification
+places it, and both missed setup at SS in the layout flow's report of the
+change-order stage:
+
+* The live-sharer test behind the hit way's sharer mux reused the base's
+  gates for the DEFER snoop mask (an OA332 and an OA211 behind the hit flags,
+  270 ps together) and put the test ahead of the whole action decode, which in
+  the base starts from a registered flag. Worst path: ``hit_flag`` of way 0,
+  the two reused gates and four patch cells, into a way's update register.
+* A test of each way beside its hit flag took the live mask from the bank's
+  ``live`` register, whose net the base had buffered for the sweep through a
+  chain of five small inverters (``live[1]`` at 417 ps, the mask at 797 ps).
+  With the 430 ps of decode that follow ``hit_alone``, no sizing closes that.
+
+The third form takes the mask in B3, in the flag that each way already
+registers for ``alone``: the control's ``check_host`` now holds the requester
+and every host that is not live, so a way is alone when its sharers are all
+among them. The decode reads that flag as in the base design, and the DEFER's
+snoop vector is masked with ``live_hosts`` in B4. A fence in the one cycle
+between the two samples is harmless, because the tracker ANDs its outstanding
+masks with the live hosts every cycle. The same flag also decides EVICT and
+WRITEBACK, so a line whose live sharers are gone becomes invalid there, as the
+next sweep would make it. The protocol models take that rule
+(``eco/murphi.patch``).
+
+===============================  ==========  ========  ============  ===========
+Form                             Added       Removed   Setup, SS     Hold, FF
+===============================  ==========  ========  ============  ===========
+B4, behind the hit way's mux     42          10        -268.1 ps     +10.2 ps
+B4, a test in each way           98          8         -415.3 ps     +10.2 ps
+B3, in each way's alone flag     194         189       +19.8 ps      +10.2 ps
+===============================  ==========  ========  ============  ===========
+
+The patch of the third form rebuilds each way's alone cone, because
+synthesis of the base merged the host decode into those cones (AO32 and
+AO221 gates over the sharer and host bits). That costs more cells than the
+specification's estimate of about 50, within its limit of 200. The removed
+cells are listed as exceptions of the frozen placement, by
+``scripts/eco/frozen_except.py`` from the patch report.
+
 Results
 -------
 

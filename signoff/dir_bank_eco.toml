@@ -1,4 +1,5 @@
-include = "signoff/dir_bank.limits.toml"
+# The second include lists the base cells that the patch removes (make eco).
+include = ["signoff/dir_bank.limits.toml", "build/eco/patch/dir_bank/frozen.toml"]
 name = "dir_bank_eco"
 design = "designs/dir_bank_eco.json"
 
@@ -13,7 +14,7 @@ gds = "build/eco/pnr/dir_bank/final.gds"
 [frozen]
 start = "build/pnr/dir_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the change order keeps the floorplan, macros, grid, clock tree and every cell that it does not touch"
+reason = "the change order keeps the floorplan, macros, grid, clock tree and every cell that it does not touch; the base cells whose logic the patch replaces are removed, and only those are excepted"
 
 # at most 200 cells added or moved in the bank
 [[goal]]
