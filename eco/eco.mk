@@ -118,8 +118,8 @@ equiv-eco: build/eco/equiv-layout/dir_bank/proved
 # the changed bank's sign-off
 ECO_FROZEN := $(ECO_PATCH)/frozen.toml
 
-$(ECO_FROZEN): $(ECO_PATCH)/patch.tcl scripts/eco/frozen_except.py
-	@python3 scripts/eco/frozen_except.py $(ECO_PATCH)/patch.json > $@.tmp && mv $@.tmp $@
+$(ECO_FROZEN): $(ECO_PNR)/dir_bank/12_change.odb scripts/eco/frozen_except.py
+	@python3 scripts/eco/frozen_except.py $(ECO_PNR)/dir_bank/12_change.removed.txt > $@.tmp && mv $@.tmp $@
 
 # The second revision, to GDS and views
 eco: eco-gds eco-views equiv-eco $(ECO_FROZEN)

@@ -22,9 +22,11 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 set base_places {}
+set base_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_masters} {
     dict set base_places [$inst getName] [$inst getLocation]
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient]]
   }
 }
 
@@ -77,6 +79,101 @@ while {[llength $waiting] > 0} {
   set waiting $still
 }
 
+# Removed base cells serve again where they stand
+# A new cell takes the nearest removed cell of its function and size within
+# reach, with that cell's name and place and the new cell's threshold voltage,
+# so that the cells of the cones that the patch replaces are wired again
+# instead of added.
+proc cell_kind {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} kind
+  return $kind
+}
+set reuse_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set pool {}
+foreach name [dict keys $base_places] {
+  if {[$block findInst $name] eq "NULL"} {
+    dict lappend pool [cell_kind [lindex [dict get $base_cells $name] 0]] $name
+  }
+}
+set reused 0
+foreach inst $added {
+  set kind [cell_kind [[$inst getMaster] getName]]
+  if {![dict exists $pool $kind]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance $reuse_reach
+  foreach name [dict get $pool $kind] {
+    lassign [dict get $base_places $name] old_x old_y
+    set distance [expr {abs($old_x - $x) + abs($old_y - $y)}]
+    if {$distance <= $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set orient [lindex [dict get $base_cells $best] 1]
+  set old [odb::dbInst_create $block [$inst getMaster] $best]
+  $old setOrient $orient
+  $old setLocation {*}[dict get $base_places $best]
+  $old setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      [$old findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  dict set pool $kind [lsearch -all -inline -not -exact [dict get $pool $kind] $best]
+  incr reused
+}
+
+# Buffers on the patch's nets with many loads
+# The patch copies small gates, which cannot drive a net that runs to every way.
+set max_loads 10
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffered 0
+foreach net [$block getNets] {
+  if {![string match eco_n* [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $max_loads} {
+    continue
+  }
+  incr buffered
+  set buffer [odb::dbInst_create $block $buffer_master eco_buf$buffered]
+  set buffered_net [odb::dbNet_create $block eco_buf_n$buffered]
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    lappend xs $sink_x
+    lappend ys $sink_y
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_places [$inst getName]] && [[$inst getMaster] getName] ni $fill_masters} {
+    lappend added $inst
+  }
+}
+puts "eco: $reused removed cells used again, $buffered nets buffered"
+
 # Only the new cells move in legalization
 set unlocked {}
 foreach inst [$block getInsts] {
@@ -98,11 +195,14 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
-foreach name [dict keys $base_places] {
+set removed_file [open $out_dir/12_change.removed.txt w]
+foreach name [lsort [dict keys $base_places]] {
   if {[$block findInst $name] eq "NULL"} {
+    puts $removed_file $name
     incr removed
   }
 }
+close $removed_file
 
 # Nets whose pins changed lose their wires and are routed again
 set rerouted 0
