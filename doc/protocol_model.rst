@@ -406,13 +406,13 @@ the base design is unchanged.
      - states
      - seconds
    * - ``msg_race_eco``
-     - 432,980
+     - 433,058
      - 29
    * - ``msg_victim_eco``
-     - 372,654
-     - 16
+     - 372,678
+     - 17
    * - ``pipe_directory_eco``
-     - 1,472,860
+     - 1,462,124
      - 77
 
 .. list-table:: Change order counterexamples
@@ -437,7 +437,7 @@ the base design is unchanged.
      - both
      - no line in two ways
 
-Each of these is found within a second. All the runs took 994 s, and all
+Each of these is found within a second. All the runs took 1,030 s, and all
 the counterexamples 307 to 506 s with the machine under other load.
 
 The shortest traces give two bench cases for the changed netlist, written as

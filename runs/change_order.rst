@@ -60,30 +60,38 @@ Results
 ================================  ==========================================
 Step                              Result
 ================================  ==========================================
-Changed observation points        365 of 5,651 (304 way update bits, 61 in
-                                  control), every unchanged one proved
-Patch                             42 cells added, 10 removed, 18 pins
-                                  reconnected, 139 s
-Layout stage                      0 cells moved, 182 nets routed again, 0
-                                  router violations
-Equivalence, routed bank          EQUIVALENT, 6 s (``make equiv-eco``)
-Setup at SS, layout flow report   -268.1 ps, TNS -178,426.6 ps
+Changed observation points        32 of 5,651 (16 alone flags, 16 snoop
+                                  bits), every unchanged one proved
+Patch                             194 cells, 189 base cells dead, 32 pins
+                                  reconnected, 121 s
+Layout stage                      63 dead cells wired again in place, 16
+                                  buffers: 147 cells added, 126 removed, 0
+                                  moved, 521 nets routed again, 0 router
+                                  violations
+Equivalence, routed bank          EQUIVALENT, 7 s (``make equiv-eco``)
+Setup at SS, layout flow report   +33.9 ps
 Hold at FF, layout flow report    +10.2 ps
 ================================  ==========================================
 
-The patch reuses the base's gates for the DEFER snoop mask (an OA332 and an
-OA211 behind the hit flags, 270 ps together) to build the live-sharer test,
-and puts it ahead of the whole action decode, which in the base started from
-a registered flag. The worst path runs from ``g_way[0].u_way.hit_flag``
-through those gates and four patch cells to a way's update register. The
-synthesized changed netlist met its estimate because synthesis built the test
-afresh; the patch does not. Repair is still to be done: sizing the reused
-gates and a parallel copy of the live-sharer test would stay within the 200
-cells.
+The first sign-off run of the third form (patch cells placed new, no
+buffers) passed frozen, equivalence and slack, but electrical failed on the
+patch's gates::
 
-Not run: the sign-off runs of ``signoff/dir_bank_eco.toml`` and
-``signoff/ailanthus_dir_eco.toml``, and ``make handoff-eco``. The testbench
-with the change (``eco/bench.patch``) passed all 11 runs of the top bench and
-the 9 of the bank bench on the changed RTL, with lookups per cycle 2.000, idle
-latency 11 cycles and 6.79 sweep cycles per set; its new cases fail on the
-base RTL and on both naive rules.
+    fail slew/func/SS: 119 pins over; worst eco_g32/B1 0.3869 ns (at most 0.32), eco_g22/B1 0.3867 ns (at most 0.32)
+    fail capacitance/func/FF: 7 pins over; worst eco_g30/Y 32.56 fF (at most 23.04), eco_g19/Y 31.77 fF (at most 23.04)
+
+The 16 mask bits each run to every way (about 20 loads), and the patch drives
+them with copies of small base gates (AOI21x1, 23 fF at most). Buffering them
+alone would have taken the count to 210. So the stage now wires removed base
+cells again where a new cell of the same function and size wants to sit
+within 20 um (their old cones lay beside the same ways), and spends the cells
+saved on one BUFx4f for each net with more than ten loads. A first try that
+kept the removed cells' RVT masters missed setup by 10.3 ps on a way's alone
+flag, so the reused cells take the patch's threshold voltage.
+
+The bench with the change (``eco/bench.patch``) passes all runs of the top
+bench on the changed RTL (``signoff run signoff/ailanthus_dir_eco.toml --only
+bench``, 14 of 14 items), with lookups per cycle 2.000, idle latency 11
+cycles and 6.79 sweep cycles per set. The protocol models with the change
+pass every run, and each naive rule still gives its counterexample
+(``make model-eco``).
