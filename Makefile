@@ -58,6 +58,10 @@ build/synth/%/synth.v: build/synth/%/inputs.sha256
 	@grep -h 'FLOW-04[0-2]' $(@D)/synth.log || true
 	@cat $(@D)/reports/vt.txt
 
+# The layout names the netlists by their full paths
+$(CURDIR)/build/synth/%/synth.v: build/synth/%/synth.v ;
+$(CURDIR)/build/synth/%/synth.sdc: build/synth/%/synth.v ;
+
 # Equivalence of each netlist with its RTL
 equiv: $(addprefix equiv-,$(LEVELS))
 
