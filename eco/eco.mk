@@ -50,7 +50,7 @@ BASE_PNR := $(abspath build/pnr)
 
 .PHONY: eco-patch eco-layout eco-views eco-gds equiv-eco eco
 
-$(ECO_PATCH)/inputs.sha256: build/eco/synth/dir_bank/synth.v build/pnr/dir_bank/final.gds FORCE
+$(ECO_PATCH)/inputs.sha256: build/eco/synth/dir_bank/synth.v $(BASE_PNR)/dir_bank/final.gds FORCE
 	$(call stamp,build/pnr/dir_bank/final.v build/eco/synth/dir_bank/synth.v build/synth/dir_bank/libraries.txt $(ECO_PATCH_SCRIPTS))
 
 $(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/inputs.sha256
