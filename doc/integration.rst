@@ -238,9 +238,12 @@ Revisions
 
 The block is delivered in two revisions. The base revision is the design
 as signed off. The second carries the change order ("Ailanthus-DIR
-specification", section Change order). In it each bank ANDs the sharer
-vector of a hitting entry with ``live_hosts`` before the action decode, so
-no BISnp is ever created for a fenced host. The change is an ECO on the
+specification", section Change order). In it each bank leaves fenced hosts
+out of the sharer test that the action decode reads, and masks a DEFER's
+snoop vector with ``live_hosts``, so no BISnp is ever created for a fenced
+host. The test is registered with each way's alone flag one stage ahead of
+the decode (``runs/change_order.rst`` gives the reason), and an EVICT that
+leaves only fenced sharers makes the line invalid, as the next sweep would. The change is an ECO on the
 bank's layout, so both revisions have the same outline, pins, macros, power
 grid and clock tree, and differ in the bank's logic only.
 
