@@ -240,7 +240,19 @@
                      o.snoop_op = SNP_INV;
                      if (token) begin
                        s.pending[victim] = 1'b1;
-@@ -938,33 +1062,51 @@
+@@ -841,8 +965,10 @@
+             o.kind = RES_ACK;
+             if (way >= 0) begin
+               o.way = way;
++              // The line ends once no live sharer is left, as the next sweep
++              // would end it, and the fenced hosts stay in the stored vector
+               s.sharers[way] = s.sharers[way] & ~me;
+-              if (s.sharers[way] == 0 && !s.pending[way]) begin
++              if ((s.sharers[way] & live) == 0 && !s.pending[way]) begin
+                 s.state[way] = ST_I;
+                 s.line[way] = '0;
+               end
+@@ -938,33 +1064,51 @@
          if (!ok) begin
            continue;
          end
@@ -319,7 +331,29 @@
  
 --- a/tests/bank/dir_bank_tb.sv
 +++ b/tests/bank/dir_bank_tb.sv
-@@ -545,7 +545,10 @@
+@@ -501,7 +501,11 @@
+     int v;
+     bit [NW-1:0] elig;
+     mway_t e;
++    bit [HOSTS-1:0] check_live;
+ 
++    // The bank tests for other live sharers in B3, with the live hosts of
++    // one cycle earlier than the snoop mask of B4 takes.
++    check_live = live_h[(b - 2) % 32];
+     op = o.lk;
+     hb = host_bit(op.host);
+     tag = op.addr[ADDR_W-1:ADDR_W-TAG_W];
+@@ -538,18 +542,23 @@
+     end else if (is_evict) begin
+       r.word.kind = RES_ACK;
+       if (hitw >= 0) begin
++        // The line ends once no live sharer is left, as the next sweep would
++        // end it, and the fenced hosts stay in the stored vector
+         dirm[s][hitw].sh = dirm[s][hitw].sh & ~hb;
+-        if (dirm[s][hitw].sh == '0 && !dirm[s][hitw].pend) begin
++        if ((dirm[s][hitw].sh & check_live) == '0 && !dirm[s][hitw].pend) begin
+           dirm[s][hitw].st = MI;
+         end
          oc.way = 8'(hitw);
        end
      end else if (hitw >= 0) begin
@@ -330,7 +364,12 @@
        oc.way = 8'(hitw);
        if (e.pend) begin
          r.word.kind = RES_RETRY;
-@@ -557,7 +560,7 @@
+-      end else if ((e.sh & ~hb) == '0) begin
++      end else if ((dirm[s][hitw].sh & check_live & ~hb) == '0) begin
+         dirm[s][hitw].st = op.req_state;
+         dirm[s][hitw].sh = hb;
+         r.word.kind = RES_GRANT;
+@@ -557,7 +566,7 @@
          tree[s] = plru_touch(tree[s], hitw);
          way_hit_grant[hitw]++;
        end else if (e.st == MS && op.req_state == ST_S) begin
@@ -339,7 +378,7 @@
          dirm[s][hitw].st = MS;
          r.word.kind = RES_GRANT;
          r.word.state = ST_S;
-@@ -1481,6 +1484,8 @@
+@@ -1481,6 +1490,8 @@
      id = rd(2, ST_E, set, z);   wait_outcome(id, oc);
      wait_idle();
  
@@ -348,7 +387,7 @@
      // every host shares one line, then one asks for E
      for (int h = 0; h < HOSTS; h++) begin
        id = rd(h, ST_S, 8'h77, x);
-@@ -1511,6 +1516,72 @@
+@@ -1511,6 +1522,72 @@
      finish_run();
    endtask
  

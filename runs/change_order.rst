@@ -89,6 +89,15 @@ saved on one BUFx4f for each net with more than ten loads. A first try that
 kept the removed cells' RVT masters missed setup by 10.3 ps on a way's alone
 flag, so the reused cells take the patch's threshold voltage.
 
+Both reference models follow the changed EVICT rule, and the bank bench's
+model takes the alone test from the live hosts of B3 and the snoop mask from
+those of B4, as the RTL does. Before that, the bank bench's ``random`` run
+with seed 1 failed on the changed RTL twice: first where an EVICT freed a way
+whose only other sharer was fenced (``expected {... way 6 ...}`` against way
+5, cycle 722), then where a fence fell between B3 and B4 (``DEFER`` against
+``GRANT``, cycle 2574). ``signoff run signoff/dir_bank_eco.toml --only
+coverage`` now passes every run of the bank bench (3 of 3 items).
+
 The bench with the change (``eco/bench.patch``) passes all runs of the top
 bench on the changed RTL (``signoff run signoff/ailanthus_dir_eco.toml --only
 bench``, 14 of 14 items), with lookups per cycle 2.000, idle latency 11
