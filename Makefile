@@ -97,6 +97,8 @@ model:
 # revision's top waits for the changed bank. Outside CI.
 SIGNOFF_CORES ?= 4
 SIGNOFF_JOBS ?= 3
+# Each run writes its figures to runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUNS := $(LEVELS) dir_bank_eco ailanthus_dir_eco
 
 signoff: pnr-gds eco
@@ -113,7 +115,7 @@ signoff-%: FORCE
 	@mkdir -p build/signoff
 	@rm -f build/signoff/$*.status
 	@/usr/bin/time -f %e -o build/signoff/$*.time \
-	  signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	  signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
 	echo $$? > build/signoff/$*.status
 	@echo "$*: $$(tail -n 1 build/signoff/$*.log)"
 
