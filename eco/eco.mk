@@ -101,7 +101,13 @@ $(ECO_PNR)/ailanthus_dir/final.gds: $(ECO_PNR)/dir_bank/final.gds $(BASE_PNR)/ai
 	env FLOW_HOME=$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/merge_gds.py -rd def_file=$(BASE_PNR)/ailanthus_dir/final.def \
 	  -rd out=$@ -rd blocks="$(ECO_PNR)/dir_bank/final.gds $(BASE_PNR)/txn_tracker/final.gds" > $(@D)/gds.log 2>&1
 
-eco-gds: $(ECO_PNR)/dir_bank/final.gds $(ECO_PNR)/ailanthus_dir/final.gds
+# The second revision's top is the base top's layout. It gets a copy of its
+# own, so that sign-off's frozen check compares the two files.
+$(ECO_PNR)/ailanthus_dir/final.def: $(BASE_PNR)/ailanthus_dir/final.gds
+	@mkdir -p $(@D)
+	@cp $(BASE_PNR)/ailanthus_dir/final.def $@
+
+eco-gds: $(ECO_PNR)/dir_bank/final.gds $(ECO_PNR)/ailanthus_dir/final.gds $(ECO_PNR)/ailanthus_dir/final.def
 
 # Equivalence of the changed bank's routed netlist with the changed RTL
 build/eco/equiv-layout/dir_bank/inputs.sha256: $(ECO_PNR)/dir_bank/12_change.odb FORCE

@@ -5,7 +5,7 @@ design = "designs/ailanthus_dir_eco.json"
 # The base revision's top layout, assembled with the changed bank
 [files]
 synth = "build/synth/ailanthus_dir/synth.v"
-def = "build/pnr/ailanthus_dir/final.def"
+def = "build/eco/pnr/ailanthus_dir/final.def"
 gds = "build/eco/pnr/ailanthus_dir/final.gds"
 
 # The top is not laid out again for the change order.
