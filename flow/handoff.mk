@@ -77,7 +77,7 @@ $(ECO_PNR_DIR)/ailanthus_dir/gds.inputs.sha256: FORCE $(eco_top_gds_inputs)
 $(ECO_PNR_DIR)/ailanthus_dir/final.gds: $(ECO_PNR_DIR)/ailanthus_dir/gds.inputs.sha256
 	@echo "GDS of ailanthus_dir, eco"
 	@env FLOW_HOME=$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/merge_gds.py -rd def_file=$(PNR_DIR)/ailanthus_dir/final.def \
-	  -rd out=$@ -rd blocks="$(ECO_PNR_DIR)/dir_bank/final.gds $(PNR_DIR)/txn_tracker/final.gds" > $(@D)/gds.log 2>&1 \
+	  -rd out=$@ -rd blocks="$(abspath $(ECO_PNR_DIR)/dir_bank/final.gds $(PNR_DIR)/txn_tracker/final.gds)" > $(@D)/gds.log 2>&1 \
 	  || (tail -20 $(@D)/gds.log; exit 1)
 
 # Hand-off files of a level, as NAME=SOURCE
