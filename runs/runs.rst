@@ -44,12 +44,21 @@ top, every port buffered    11_eco       -25.1     -394.4     +7.6       949    
 top, result port ring       11_eco       +27.8     0          +4.6       65        0      121,121          ``top_result_port.rst``
 top, port buffers kept      11_eco       +20.9     0          +4.3       75        0      121,218          ``top_result_port.rst``
 top, tie buffers free       11_eco       +30.5     0          +4.7       66        0      121,071          ``top_result_port.rst``
+top, centre straps          11_eco       +21.2     0          +5.8       26        0                       ``signoff_release.rst``
+changed bank, mask in B4     12_change    -268.1    -178,427   +10.2      n/a       0                       ``change_order.rst``
+changed bank, each way B4    12_change    -415.3    -318,596   +10.2      n/a       0                       ``change_order.rst``
+changed bank, mask in B3     12_change    +19.8     0          +10.2      n/a       0                       ``change_order.rst``
+changed bank, cells reused   12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
-The rows "bank, final build", "tracker, final build" and "top, tie buffers
-free" are the present state: every level built again from an empty build
-folder, the partitions on the netlists of the frozen RTL (``c13e444``) and
-the top on those of ``a6edcda``, at the flow of ``70cfd20``. The partitions'
+The rows "bank, final build", "tracker, final build", "top, centre
+straps" and "changed bank, cells reused" are the present state, built again
+from an empty build folder by the release run (``signoff_release.rst``):
+the partitions on the netlists of the frozen RTL (``c13e444``), the top on
+those of ``a6edcda`` with the grid of ``5593927``, and the changed bank from
+the change order's patches. The "changed bank" rows are the change-order
+stage on the routed bank (``change_order.rst``), whose overflow column does
+not apply since only the changed nets are routed again. The partitions'
 hand-off files are byte-identical to those of the builds at ``c6cbf14`` and
 ``a30c164``. The rows "top, every port buffered", "top, result port ring"
 and "top, port buffers kept" are the top's earlier states, each judged by a
@@ -90,3 +99,6 @@ Routed layouts
 
 .. image:: img/ailanthus_dir_routed.png
    :width: 60%
+
+.. image:: img/dir_bank_eco_routed.png
+   :width: 45%

@@ -3,19 +3,19 @@ ailanthus_dir,bench_idle_latency_cycles,11
 ailanthus_dir,bench_lookups_per_cycle,2
 ailanthus_dir,bench_random_lookups_per_cycle,0.447
 ailanthus_dir,bench_sweep_cycles_per_set,6.79
-ailanthus_dir,cell_area_um2,7626.21
+ailanthus_dir,cell_area_um2,7799.51
 ailanthus_dir,core_area_um2,183016
 ailanthus_dir,die_area_um2,184960
 ailanthus_dir,excepted_endpoints,256
 ailanthus_dir,exceptions,16
-ailanthus_dir,hold_slack_ns,0.00397
+ailanthus_dir,hold_slack_ns,0.00573
 ailanthus_dir,max_delays_ns,10.8333
 ailanthus_dir,period_ns,0.8333
-ailanthus_dir,power_mw,381.587
-ailanthus_dir,setup_slack_ns,0.037102
+ailanthus_dir,power_mw,381.612
+ailanthus_dir,setup_slack_ns,0.028559
 ailanthus_dir,synth_cells,30727
 ailanthus_dir,timed_endpoints,46990
-ailanthus_dir,wire_length_um,629013
+ailanthus_dir,wire_length_um,622167
 dir_bank,bench_idle_latency_cycles,11
 dir_bank,bench_lookups_per_cycle,2
 dir_bank,bench_random_lookups_per_cycle,0.447
@@ -32,6 +32,23 @@ dir_bank,setup_slack_ns,0.05643
 dir_bank,synth_cells,18052
 dir_bank,timed_endpoints,19432
 dir_bank,wire_length_um,308995
+dir_bank_eco,bench_idle_latency_cycles,11
+dir_bank_eco,bench_lookups_per_cycle,2
+dir_bank_eco,bench_random_lookups_per_cycle,0.447
+dir_bank_eco,bench_sweep_cycles_per_set,6.79
+dir_bank_eco,cell_area_um2,3563.59
+dir_bank_eco,core_area_um2,23342.5
+dir_bank_eco,die_area_um2,23685.7
+dir_bank_eco,eco_cells,147
+dir_bank_eco,excepted_endpoints,0
+dir_bank_eco,exceptions,2
+dir_bank_eco,hold_slack_ns,0.009799
+dir_bank_eco,period_ns,0.8333
+dir_bank_eco,power_mw,87.2044
+dir_bank_eco,setup_slack_ns,0.054453
+dir_bank_eco,synth_cells,17959
+dir_bank_eco,timed_endpoints,19432
+dir_bank_eco,wire_length_um,319839
 txn_tracker,bench_idle_latency_cycles,11
 txn_tracker,bench_lookups_per_cycle,2
 txn_tracker,bench_random_lookups_per_cycle,0.447
