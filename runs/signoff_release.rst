@@ -86,7 +86,19 @@ TOP_ECO_RESULT
 Own checks
 ----------
 
-OWN_CHECKS_RESULT
+Six of the seven own checks passed in the release run and the IR split
+failed; its miss is now listed in ``signoff/pending`` (``ir_split``)::
+
+    flat_timing: PASS worst setup 21.2 ps, worst hold 1.6 ps over 4 sessions
+    scan_shift: PASS ailanthus_dir: 16 of 16 chains shift, 41314 of 41314 scan flops, longest 3468
+    fourstate: PASS 0 unknown control output values over 847 core cycles from power-up (request links ready at the end, simulator status 0)
+    vt_share: PASS slvt 8.7% of all cells (ailanthus_dir 10.1%, dir_bank 6.3%, txn_tracker 10.6%; limit 28%)
+    floorplan_figures: PASS dir_bank 62.3%; txn_tracker 64.3%; widest plain channel 11.98 um of 2 (limit 12 um)
+    clock_figures: PASS worst skew across partition ports 23.8 ps
+    ir_split: FAIL 2.143% top and worst partition together (top 1.332%, partition 0.811%; limits 1.0% each, 2.0% in all)
+
+The flat run's worst hold, +1.6 ps at FF, is the tracker's path above seen
+through the hierarchy. ``make signoff`` took 179 minutes of wall time.
 
 Thin hold
 ---------
