@@ -81,7 +81,11 @@ of the release run::
 
     signoff run signoff/ailanthus_dir_eco.toml -j 8 --record --out build/signoff/ailanthus_dir_eco
 
-TOP_ECO_RESULT
+That run had passed 25 checks, with the drop check open as listed, when an
+environment restart stopped it and cleared the build folder; drc,
+mutants, levels, goals and the record did not finish, and no verdict is
+taken from it. The second top is signed off only by the next clean run of
+``make signoff``.
 
 Own checks
 ----------
