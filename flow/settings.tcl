@@ -61,6 +61,8 @@ set rail_pitch 0.54
 set strap_pitch_m5 [dict get {dir_bank 5.4 txn_tracker 8.1 ailanthus_dir 5.4} $level]
 set strap_pitch_m6 5.4
 set strap_pitch_m7 10.8
+# M7 pairs side by side over each partition column's centre line (top grid)
+set centre_pairs 3
 set via67_cut_pitch {0.34 0.08}
 
 # Routing layers

@@ -21,13 +21,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via67_cut_pitch
 
 # Partition centre straps
 # A partition draws its current along each M6 supply pin, and the drop
-# analysis feeds it in at the middle of the pin. One more M7 pair over the
-# centre line of each partition column puts a via there, so no partition
-# current runs more than half a strap pitch along a pin. A pair is left out
-# where the regular straps already stand within spacing of that line.
+# analysis feeds it in at the middle of the pin. M7 pairs over the centre
+# line of each partition column put vias there, so no partition current
+# runs more than half a strap pitch along a pin; $centre_pairs pairs side by
+# side share the current that enters at the middle of the pins, which one
+# pair alone carried to the die's edges (1.33% on VSS over bank 0). A pair is
+# left out where a regular strap already stands within spacing of it.
 set block [ord::get_db_block]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set pair_width [expr {2 * 0.544 + 0.192}]
+set pair_pitch [expr {$pair_width + 0.192}]
 set centre_lines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $partitions} {
@@ -41,14 +44,17 @@ foreach inst [$block getInsts] {
   }
 }
 foreach centre [lsort -real $centre_lines] {
-  set start [expr {$centre - $pair_width / 2.0 - $core_x}]
-  set phase [expr {fmod($start - 1.0 + 100 * $strap_pitch_m7, $strap_pitch_m7)}]
-  if {$phase < $pair_width + 0.192 || $phase > $strap_pitch_m7 - $pair_width - 0.192} {
-    puts "pdn: regular M7 straps already cover the partition centre line at x = $centre"
-    continue
+  for {set k 0} {$k < $centre_pairs} {incr k} {
+    set shift [expr {($k - ($centre_pairs - 1) / 2.0) * $pair_pitch}]
+    set start [expr {round(($centre + $shift - $pair_width / 2.0 - $core_x) / 0.004) * 0.004}]
+    set phase [expr {fmod($start - 1.0 + 100 * $strap_pitch_m7, $strap_pitch_m7)}]
+    if {$phase < $pair_width + 0.192 || $phase > $strap_pitch_m7 - $pair_width - 0.192} {
+      puts "pdn: regular M7 straps already stand at x = [format %.3f [expr {$centre + $shift}]]"
+      continue
+    }
+    puts "pdn: M7 centre pair at x = [format %.3f [expr {$centre + $shift}]]"
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 1000 -offset [format %.3f $start] -extend_to_boundary
   }
-  puts "pdn: M7 centre pair at x = $centre"
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 1000 -offset [format %.3f $start] -extend_to_boundary
 }
 
 # Partitions
