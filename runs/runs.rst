@@ -45,6 +45,7 @@ top, result port ring       11_eco       +27.8     0          +4.6       65     
 top, port buffers kept      11_eco       +20.9     0          +4.3       75        0      121,218          ``top_result_port.rst``
 top, tie buffers free       11_eco       +30.5     0          +4.7       66        0      121,071          ``top_result_port.rst``
 top, centre straps          11_eco       +21.2     0          +5.8       26        0                       ``signoff_release.rst``
+top, three centre pairs     11_eco       +29.9     0          +3.8       70        0                       ``top_centre_pairs.rst``
 changed bank, mask in B4     12_change    -268.1    -178,427   +10.2      n/a       0                       ``change_order.rst``
 changed bank, each way B4    12_change    -415.3    -318,596   +10.2      n/a       0                       ``change_order.rst``
 changed bank, mask in B3     12_change    +19.8     0          +10.2      n/a       0                       ``change_order.rst``
