@@ -51,8 +51,9 @@ Supplies
 
 The block has one supply, VDD and VSS. Its supply pins are M7 straps,
 0.544 um wide, that run north to south over the whole die at a pitch of
-10.8 um for each net, with a few more pairs where the grid needs them. The
-LEF lists every strap. The partitions bring their supplies out as M6 straps, which the M7 straps
+10.8 um for each net, with three more pairs over the centre line of each
+bank column and one over the tracker's. The LEF lists every strap. The
+partitions bring their supplies out as M6 straps, which the M7 straps
 join. The chip's grid must connect to every M7 strap from above.
 
 The specification allows 2% static drop on each rail, and the block takes
@@ -67,23 +68,22 @@ chip's own drop to the M7 straps therefore comes on top of the 2%.
      - Run
    * - drop in ``dir_bank``
      - 0.46%
-     - "Whole sign-off runs on the routed layouts", section Figures
+     - "Release run from a clean checkout", section Partitions
    * - drop in ``txn_tracker``
      - 0.81%
-     - "Whole sign-off runs on the routed layouts", section Figures
-   * - drop at the top's own cells
-     - 0.62%
-     - "Result port ring and whole runs again", section Final run of the top
-       (layout of ``70cfd20``)
+     - "Release run from a clean checkout", section Partitions
+   * - drop in the top, at the partitions' supply pins
+     - 0.85% (VSS), 0.65% (VDD)
+     - "Release run from a clean checkout", section Tops
    * - power of the whole block, TT, workload
-     - 381.6 mW
-     - "Result port ring and whole runs again", section Final run of the top
-       (layout of ``70cfd20``)
+     - 381.5 mW
+     - "Release run from a clean checkout", section Tops
 
-The sign-off analysis of the whole block reads 3.27% in the same run,
-because it feeds each partition's current in at the middle of the
-partition's supply pins, where in silicon a bank draws it along each whole
-pin. The run record gives the details.
+The sign-off analysis of the whole block feeds each partition's current in
+at one node in the middle of its supply pins, where in silicon a bank draws
+it along each whole pin, so the top's figure is an upper bound for that
+share. The record "Top grid: three centre pairs over each partition
+column" gives the details.
 
 Clocks
 ------
@@ -267,9 +267,11 @@ netlist and parasitics do not change. Chip integration that has placed and
 routed the base revision needs no change of its own for the second, beyond
 taking the new GDS and timing again with the new Liberty.
 
-Figures of the second revision: not yet measured (bank setup and hold at SS
-and FF, the top's setup and hold with the changed bank's views, static drop
-and power, and the whole sign-off runs of the bank and the top).
+Figures of the second revision, from the release run ("Release run from a
+clean checkout"): the changed bank has +54.5 ps of setup at SS and +9.8 ps
+of hold at FF, 0.46% of drop and 87.20 mW; the top with it has +38.6 ps
+and +3.8 ps, 0.85% of drop and 381.5 mW, the same as the base top to the
+figures given. Both end SIGNOFF PASS.
 
 Hand-off views
 --------------

@@ -3,19 +3,37 @@ ailanthus_dir,bench_idle_latency_cycles,11
 ailanthus_dir,bench_lookups_per_cycle,2
 ailanthus_dir,bench_random_lookups_per_cycle,0.447
 ailanthus_dir,bench_sweep_cycles_per_set,6.79
-ailanthus_dir,cell_area_um2,7799.51
+ailanthus_dir,cell_area_um2,7584.66
 ailanthus_dir,core_area_um2,183016
 ailanthus_dir,die_area_um2,184960
 ailanthus_dir,excepted_endpoints,256
 ailanthus_dir,exceptions,16
-ailanthus_dir,hold_slack_ns,0.00573
+ailanthus_dir,hold_slack_ns,0.003847
 ailanthus_dir,max_delays_ns,10.8333
 ailanthus_dir,period_ns,0.8333
-ailanthus_dir,power_mw,381.612
-ailanthus_dir,setup_slack_ns,0.028559
+ailanthus_dir,power_mw,381.476
+ailanthus_dir,setup_slack_ns,0.038639
 ailanthus_dir,synth_cells,30727
 ailanthus_dir,timed_endpoints,46990
-ailanthus_dir,wire_length_um,622167
+ailanthus_dir,wire_length_um,624717
+ailanthus_dir_eco,bench_idle_latency_cycles,11
+ailanthus_dir_eco,bench_lookups_per_cycle,2
+ailanthus_dir_eco,bench_random_lookups_per_cycle,0.447
+ailanthus_dir_eco,bench_sweep_cycles_per_set,6.79
+ailanthus_dir_eco,cell_area_um2,7584.66
+ailanthus_dir_eco,core_area_um2,183016
+ailanthus_dir_eco,die_area_um2,184960
+ailanthus_dir_eco,eco_cells,0
+ailanthus_dir_eco,excepted_endpoints,256
+ailanthus_dir_eco,exceptions,16
+ailanthus_dir_eco,hold_slack_ns,0.003847
+ailanthus_dir_eco,max_delays_ns,10.8333
+ailanthus_dir_eco,period_ns,0.8333
+ailanthus_dir_eco,power_mw,381.517
+ailanthus_dir_eco,setup_slack_ns,0.038639
+ailanthus_dir_eco,synth_cells,30727
+ailanthus_dir_eco,timed_endpoints,46990
+ailanthus_dir_eco,wire_length_um,624717
 dir_bank,bench_idle_latency_cycles,11
 dir_bank,bench_lookups_per_cycle,2
 dir_bank,bench_random_lookups_per_cycle,0.447
