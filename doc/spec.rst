@@ -941,11 +941,9 @@ Change order
 ------------
 
 After base sign-off the bank takes one functional change, delivered as a
-second revision. The corrected sharer vector of the hitting entry is ANDed
-with ``live_hosts``, which the bank already receives for the sweep, before the
-action decode in B4, so no BISnp is ever created for a fenced host. A hit whose
-masked vector is empty is then treated as a miss, with two restrictions
-("Ailanthus-DIR design review", case S2).
+second revision. A hit whose sharers, the requester left out, are all fenced
+is treated as a miss, and no BISnp is ever created for a fenced host. Two
+restrictions apply ("Ailanthus-DIR design review", case S2).
 
 * The empty-vector case applies only when the pending mark is clear. A hit on
   a pending line still gets RETRY, because its completion is still to come
@@ -953,11 +951,43 @@ masked vector is empty is then treated as a miss, with two restrictions
 * The request allocates into the hit way, not into a free way, so the line
   never sits in two ways.
 
-The change adds 16 AND gates, the empty test and a few gates of decode, about
-50 cells against the specification's 200 per bank. The AND costs about 32 ps
-with derate, so the base design keeps at least 40 ps of setup slack in B4 at
-the slow corner (the estimate gives 174 ps), and the placement leaves room for
-spare cells beside the decision logic. The floorplan, macros, power grid
-and clock tree stay frozen, any new flop joins an existing clock leaf and scan
-chain, and the changed netlist is proved equivalent to the changed RTL. The
-base revision ships without the change.
+An EVICT that leaves only fenced sharers also turns the line invalid, as the
+sweep would.
+
+The bank registers ``live_hosts`` every cycle, and a lookup uses two of these
+samples. For a lookup whose set is read at edge ``k`` (its B1 decision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Sample of ``live_hosts``
+     - Registered
+   * - alone test of every way: every sharer other than the requester is
+       fenced
+     - registered at edge ``k + 1``
+     - with B3, at edge ``k + 2``
+   * - snoop vector of a DEFER: the hit way's sharers ANDed with the live
+       hosts, requester left out
+     - registered at edge ``k + 2``
+     - with B4, at edge ``k + 3``
+
+B4 has no time left for the whole test ahead of the decode, so the alone test
+sits in each way's registered flag in B3. A fence whose ``live_hosts`` change is registered at edge ``k + 2`` but
+not at ``k + 1`` then finds the hit not alone. The lookup gets DEFER with a
+BI-ID, and its allocation carries a snoop vector without the fenced host,
+which is empty when that host was the only other sharer. The tracker ANDs
+every outstanding mask with ``live_hosts`` every cycle, so such a mask is
+empty at once, no BISnp goes to the fenced host, and the completion follows
+as soon as the hub reports that the DEFER left its link. The requester sees
+DEFER and then COMPLETE where a test one cycle later would have granted at
+once. The answer is one round through the tracker slower and never wrong.
+
+The change adds about 50 cells in the plan against the specification's 200
+per bank. The AND costs about 32 ps with derate, so the base design keeps at
+least 40 ps of setup slack in B4 at the slow corner (the estimate gives
+174 ps), and the placement leaves room for spare cells beside the decision
+logic. The floorplan, macros, power grid and clock tree stay frozen, any new
+flop joins an existing clock leaf and scan chain, and the changed netlist is
+proved equivalent to the changed RTL. The base revision ships without the
+change.
