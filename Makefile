@@ -97,9 +97,20 @@ model:
 # revision's top waits for the changed bank. Outside CI.
 SIGNOFF_CORES ?= 4
 SIGNOFF_JOBS ?= 3
+# The tracker and both tops lie on the longest chain of runs, so they take more
+# cores. Partitions: 4 + 6 + 4 at once; tops: 7 + 7 once the partitions are done.
+SIGNOFF_CORES_txn_tracker ?= 6
+SIGNOFF_CORES_ailanthus_dir ?= 7
+SIGNOFF_CORES_ailanthus_dir_eco ?= 7
 # Each run writes its figures to runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUNS := $(LEVELS) dir_bank_eco ailanthus_dir_eco
+
+# A release: every run at the release bars, where nothing may stay open and
+# mutants count by the top-level testbench alone
+.PHONY: release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
 
 signoff: pnr-gds eco
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_RUNS)); \
@@ -115,7 +126,7 @@ signoff-%: FORCE
 	@mkdir -p build/signoff
 	@rm -f build/signoff/$*.status
 	@/usr/bin/time -f %e -o build/signoff/$*.time \
-	  signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	  signoff run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
 	echo $$? > build/signoff/$*.status
 	@echo "$*: $$(tail -n 1 build/signoff/$*.log)"
 
