@@ -676,7 +676,15 @@ captured.
 
 Ten cycles are planned against the specification's 13. A lookup that reaches
 B1 in a write slot of its bank waits one cycle, so without contention the
-latency is 10 or 11 cycles depending on the bank's phase. The worst
+latency is 10 or 11 cycles depending on the bank's phase.
+
+The phases count from reset. Number the rising edges of ``clk`` from the first
+edge at which ``rst_n`` is sampled high, which is edge 0. Without contention a
+lookup accepted at an even edge then takes 10 cycles in banks 0 and 3 and 11 in
+banks 1 and 2, and one accepted at an odd edge takes 11 cycles in banks 0 and 3
+and 10 in banks 1 and 2, on either link. Two lookups accepted at the same edge
+on both links therefore leave together when their banks share a phase, and the
+one in the bank that reads first leaves one cycle ahead otherwise. The worst
 ``idle_latency_cycles`` is therefore 11, and two cycles stay in reserve for a
 register on the west-to-east haul or for timing fixes.
 
