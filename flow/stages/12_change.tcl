@@ -83,7 +83,7 @@ while {[llength $waiting] > 0} {
 # A new cell takes the nearest removed cell of its function and size within
 # reach, with that cell's name and place and the new cell's threshold voltage,
 # so that the cells of the cones that the patch replaces are wired again
-# instead of added.
+# instead of added. Their base masters are tried again after routing.
 proc cell_kind {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} kind
   return $kind
@@ -96,6 +96,7 @@ foreach name [dict keys $base_places] {
   }
 }
 set reused 0
+set base_masters {}
 foreach inst $added {
   set kind [cell_kind [[$inst getMaster] getName]]
   if {![dict exists $pool $kind]} {
@@ -115,8 +116,11 @@ foreach inst $added {
   if {$best eq ""} {
     continue
   }
-  set orient [lindex [dict get $base_cells $best] 1]
+  lassign [dict get $base_cells $best] base_master orient
   set old [odb::dbInst_create $block [$inst getMaster] $best]
+  if {$base_master ne [[$inst getMaster] getName]} {
+    dict set base_masters $best [[ord::get_db] findMaster $base_master]
+  }
   $old setOrient $orient
   $old setLocation {*}[dict get $base_places $best]
   $old setPlacementStatus PLACED
@@ -226,6 +230,28 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
 filler_placement $fill_masters
 global_connect
 check_placement
+
+# Threshold voltage of the reused cells
+# A reused cell goes back to its base master only where the worst slack of
+# the routed change stays where the patch's masters put it, so the base
+# masters cost no margin. The threshold voltages of one cell share their
+# footprint and pins, so no wire moves.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/12_change.spef
+read_spef $out_dir/12_change.spef
+set limit [sta::worst_slack_cmd max]
+set kept 0
+dict for {name master} $base_masters {
+  set inst [$block findInst $name]
+  set patch_master [$inst getMaster]
+  $inst swapMaster $master
+  if {[sta::worst_slack_cmd max] < $limit} {
+    $inst swapMaster $patch_master
+  } else {
+    incr kept
+  }
+}
+puts "eco: worst slack [sta::format_time $limit 1] with the patch's masters, [dict size $base_masters] reused cells differ, $kept keep their base masters"
 
 run_hook 12_change
 save_stage
