@@ -98,6 +98,53 @@ whose only other sharer was fenced (``expected {... way 6 ...}`` against way
 ``GRANT``, cycle 2574). ``signoff run signoff/dir_bank_eco.toml --only
 coverage`` now passes every run of the bank bench (3 of 3 items).
 
+Counting the change
+-------------------
+
+The specification's limit counts cells added or moved, at most 200 per bank.
+Sign-off's frozen check reports every kind of change against the base bank's
+DEF. A removed base cell that the stage wires again keeps its name and place,
+so it counts neither as added nor as removed; where it carries another master
+than in the base, it counts as resized. The stage first gave every reused cell
+the patch's threshold voltage, which made 60 of the 63 resized and 207 cells
+changed for a reader who counts those too. It now routes with the patch's
+masters, then tries each reused cell's base master in turn and keeps it
+wherever the worst setup slack stays at the routed change's +33.9 ps. A first
+try that routed with the base masters lost 5.4 ps (+28.5 ps), because the
+router took other pin accesses, so the swap comes after routing, where the
+threshold voltages of a cell share every shape but the implant.
+
+=====================  ==============  ===============  ======================
+Figure                 Before          Now              Limit
+=====================  ==============  ===============  ======================
+``cells_added``        147             147              200 with moved
+``cells_moved``        0               0                200 with added
+``cells_resized``      60              11               not limited
+Added, moved, resized  207             158              200 (a reader's count)
+``cells_removed``      126             126              not limited
+``nets_rerouted``      818             818              not limited
+Setup at SS, flow      +33.9 ps        +33.9 ps
+Hold at FF, flow       +10.2 ps        +10.2 ps
+=====================  ==============  ===============  ======================
+
+"Now" comes from ``signoff run signoff/dir_bank_eco.toml --only frozen`` on
+the layout of this stage (``figures: cells_added=147 cells_removed=126
+cells_resized=11 cells_moved=0 nets_rerouted=818``), and "Before" from the
+release run of ``8547397``. The stage log reads::
+
+    eco: 63 removed cells used again, 16 nets buffered
+    eco: 147 cells added, 0 moved, 126 removed, 521 nets routed again
+    eco: worst slack 33.9 with the patch's masters, 60 reused cells differ, 49 keep their base masters
+
+The stage's 521 are the nets whose pins changed, whose wires it removes
+before routing. Sign-off's 818 count every net whose wires differ from the
+base. ``scripts/def_net_changes.py`` on the two DEF files splits them: 210
+new nets and 309 nets with other pins (519, two fewer than the stage counts
+before routing, which this comparison does not explain), 111 nets whose pins
+are the same but whose wires the router moved while it cleared the new
+wires' spacing, and 189 nets that left with the removed cells. Those add up
+to 819, one more than sign-off reports.
+
 The bench with the change (``eco/bench.patch``) passes all runs of the top
 bench on the changed RTL (``signoff run signoff/ailanthus_dir_eco.toml --only
 bench``, 14 of 14 items), with lookups per cycle 2.000, idle latency 11

@@ -50,10 +50,12 @@ changed bank, mask in B4     12_change    -268.1    -178,427   +10.2      n/a   
 changed bank, each way B4    12_change    -415.3    -318,596   +10.2      n/a       0                       ``change_order.rst``
 changed bank, mask in B3     12_change    +19.8     0          +10.2      n/a       0                       ``change_order.rst``
 changed bank, cells reused   12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
+changed bank, base masters   12_change    +28.5     0          +10.2      n/a       n/a                     ``change_order.rst``
+changed bank, masters swept  12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
 The rows "bank, final build", "tracker, final build", "top, centre
-straps" and "changed bank, cells reused" are the present state, built again
+straps" and "changed bank, cells reused" are the state of release 1.0, built again
 from an empty build folder by the release run (``signoff_release.rst``):
 the partitions on the netlists of the frozen RTL (``c13e444``), the top on
 those of ``a6edcda`` with the grid of ``5593927``, and the changed bank from
