@@ -64,7 +64,7 @@ eco-patch: $(ECO_PATCH)/patch.tcl
 # Layout: the patch on a copy of the routed base bank
 $(ECO_PNR)/dir_bank/12_change.hash: $(ECO_PATCH)/patch.tcl FORCE
 	@mkdir -p $(@D)
-	$(call stamp,$(BASE_PNR)/dir_bank/11_eco.odb $(ECO_PATCH)/patch.tcl flow/stages/12_change.tcl $(FLOW_COMMON))
+	$(call stamp,$(BASE_PNR)/dir_bank/11_eco.odb $(BASE_PNR)/dir_bank/11_eco.log $(ECO_PATCH)/patch.tcl flow/stages/12_change.tcl $(FLOW_COMMON))
 
 $(ECO_PNR)/dir_bank/12_change.odb: $(ECO_PNR)/dir_bank/12_change.hash
 	@echo "layout of the changed dir_bank"
@@ -72,6 +72,7 @@ $(ECO_PNR)/dir_bank/12_change.odb: $(ECO_PNR)/dir_bank/12_change.hash
 	@/usr/bin/time -v -o $(@D)/12_change.time env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) LEVEL=dir_bank STAGE=12_change \
 	  OUT_DIR=$(@D) NETLIST=$(abspath build/eco/synth/dir_bank/synth.v) SDC=$(abspath build/eco/synth/dir_bank/synth.sdc) \
 	  HOOK_DIR=$(HOOK_DIR) PNR_THREADS=$(PNR_THREADS) ECO_PATCH=$(abspath $(ECO_PATCH)/patch.tcl) \
+	  BASE_SLACK=$$(sed -n 's/^stage 11_eco: wns \([-0-9.]*\) .*/\1/p' $(BASE_PNR)/dir_bank/11_eco.log) \
 	  $(PNR) $(FLOW_ROOT)/stages/12_change.tcl > $(@D)/12_change.log 2>&1 || (tail -30 $(@D)/12_change.log; exit 1)
 	@grep -h "^stage \|^eco:" $(@D)/12_change.log || true
 

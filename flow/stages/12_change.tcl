@@ -232,26 +232,45 @@ global_connect
 check_placement
 
 # Threshold voltage of the reused cells
-# A reused cell goes back to its base master only where the worst slack of
-# the routed change stays where the patch's masters put it, so the base
-# masters cost no margin. The threshold voltages of one cell share their
-# footprint and pins, so no wire moves.
+# A reused cell goes back to its base master only where every path through it
+# keeps at least the base bank's worst setup slack, so the restored cells lie
+# on no path that the base did not already have. A master swap drops the
+# parasitics at the cell's pins, so each round reads the extraction again
+# before it times. Going back to the patch's master only speeds paths up, so
+# the rounds end. The threshold voltages of one cell share their footprint
+# and pins, so no wire moves.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/12_change.spef
-read_spef $out_dir/12_change.spef
-set limit [sta::worst_slack_cmd max]
-set kept 0
+set base_limit $::env(BASE_SLACK)
+if {![string is double -strict $base_limit]} {
+  error "eco: no worst slack of the base bank in BASE_SLACK"
+}
+set patch_masters {}
 dict for {name master} $base_masters {
   set inst [$block findInst $name]
-  set patch_master [$inst getMaster]
+  dict set patch_masters $name [$inst getMaster]
   $inst swapMaster $master
-  if {[sta::worst_slack_cmd max] < $limit} {
-    $inst swapMaster $patch_master
-  } else {
-    incr kept
-  }
 }
-puts "eco: worst slack [sta::format_time $limit 1] with the patch's masters, [dict size $base_masters] reused cells differ, $kept keep their base masters"
+set restored [dict keys $base_masters]
+while {1} {
+  read_spef $out_dir/12_change.spef
+  set slow {}
+  foreach name $restored {
+    set path [find_timing_paths -path_delay max -through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+    if {$path ne "" && [get_property $path slack] < $base_limit} {
+      lappend slow $name
+    }
+  }
+  if {[llength $slow] == 0} {
+    break
+  }
+  foreach name $slow {
+    [$block findInst $name] swapMaster [dict get $patch_masters $name]
+  }
+  set restored [lmap name $restored {expr {$name in $slow ? [continue] : $name}}]
+}
+read_spef $out_dir/12_change.spef
+puts "eco: base worst slack $base_limit, [dict size $base_masters] reused cells differ, [llength $restored] keep their base masters, worst slack [sta::format_time [sta::worst_slack_cmd max] 1]"
 
 run_hook 12_change
 save_stage
