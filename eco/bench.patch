@@ -331,54 +331,207 @@
  
 --- a/tests/bank/dir_bank_tb.sv
 +++ b/tests/bank/dir_bank_tb.sv
-@@ -501,7 +501,11 @@
+@@ -34,7 +34,9 @@
+ // Inputs whose registered value and direct value could differ in the cycle in
+ // which the bank uses them are changed only where both agree: live_hosts and
+ // inject_arm in read slots (used in B4, a write slot), sweep_run and tokens in
+-// write slots (used in B1, a read slot, and in B4 two cycles later).
++// write slots (used in B1, a read slot, and in B4 two cycles later). The one
++// exception is test=fence_window, which changes live_hosts in a chosen cycle
++// after a lookup's read edge, with nothing else in flight.
+ 
+ module dir_bank_tb;
+   timeunit 1ns;
+@@ -250,6 +252,16 @@
+   ev_t ev_inj [$];
+   outcome_t outcome [int];
+ 
++  // What the bank was seen to do, for the directed tests' own checks
++  int read_edge [int];          // lookup id to the cycle of its B1 (its read edge)
++  int macro_read [int];         // cycle to the row that the data macros read at its edge
++  bank_res_t seen_res [int];    // lookup id to its ordered result
++  int seen_res_cycle [int];
++  bank_res_t seen_cpl [int];    // BI-ID to its completion's result
++  int seen_cpl_cycle [int];
++  alloc_t seen_alloc [int];     // BI-ID to its allocation
++  int n_alloc_seen;
++
+   // Statistics
+   int n_kind [8];
+   int n_alloc;
+@@ -303,6 +315,11 @@
+   int tok_dmax;
+   bit [ID_W-1:0] next_tok;
+   bit [HOSTS-1:0] live_req;
++  int fence_watch;              // lookup id whose read edge times the fence
++  int fence_delay;
++  int fence_cycle;
++  int fence_applied;
++  bit [HOSTS-1:0] fence_live;
+   bit arm_req;
+   bit arm_dbl_req;
+   bit [WAY_W-1:0] arm_way_req;
+@@ -486,7 +503,11 @@
+     return -1;
+   endfunction
+ 
+-  function automatic void lookup_b4(mop_t o, int b, int s, bit [NW-1:0] unc, bit [HOSTS-1:0] live);
++  // A lookup read at edge k uses two samples of live_hosts: the one registered at
++  // k + 1 for the alone test of every way (kept in B3) and the one registered at
++  // k + 2 for the snoop vector of a DEFER (B4).
++  function automatic void lookup_b4(mop_t o, int b, int s, bit [NW-1:0] unc, bit [HOSTS-1:0] live_alone,
++                                    bit [HOSTS-1:0] live_snoop);
+     bank_op_t op;
+     bank_res_t r;
+     outcome_t oc;
+@@ -500,6 +521,7 @@
+     int freew;
      int v;
      bit [NW-1:0] elig;
++    bit [NW-1:0] alone;
      mway_t e;
-+    bit [HOSTS-1:0] check_live;
  
-+    // The bank tests for other live sharers in B3, with the live hosts of
-+    // one cycle earlier than the snoop mask of B4 takes.
-+    check_live = live_h[(b - 2) % 32];
      op = o.lk;
-     hb = host_bit(op.host);
-     tag = op.addr[ADDR_W-1:ADDR_W-TAG_W];
-@@ -538,18 +542,23 @@
-     end else if (is_evict) begin
+@@ -531,6 +553,11 @@
+       end
+     end
+ 
++    // alone: every sharer but the requester is fenced
++    for (int w = 0; w < NW; w++) begin
++      alone[w] = (dirm[s][w].sh & ~hb & live_alone) == '0;
++    end
++
+     if (unc != '0 || !(is_read_op || is_evict || is_conflict)) begin
+       r.word.kind = RES_ERROR;
+     end else if (is_conflict) begin
+@@ -539,7 +566,7 @@
        r.word.kind = RES_ACK;
        if (hitw >= 0) begin
-+        // The line ends once no live sharer is left, as the next sweep would
-+        // end it, and the fenced hosts stay in the stored vector
          dirm[s][hitw].sh = dirm[s][hitw].sh & ~hb;
 -        if (dirm[s][hitw].sh == '0 && !dirm[s][hitw].pend) begin
-+        if ((dirm[s][hitw].sh & check_live) == '0 && !dirm[s][hitw].pend) begin
++        if (alone[hitw] && !dirm[s][hitw].pend) begin
            dirm[s][hitw].st = MI;
          end
          oc.way = 8'(hitw);
-       end
-     end else if (hitw >= 0) begin
-+      // A host that is not live neither blocks a grant nor is snooped, so a hit
-+      // without live sharers is granted in its own way
-       e = dirm[s][hitw];
-+      e.sh = e.sh & live;
+@@ -549,7 +576,8 @@
        oc.way = 8'(hitw);
        if (e.pend) begin
          r.word.kind = RES_RETRY;
 -      end else if ((e.sh & ~hb) == '0) begin
-+      end else if ((dirm[s][hitw].sh & check_live & ~hb) == '0) begin
++      end else if (alone[hitw]) begin
++        // a miss allocated in the hit way
          dirm[s][hitw].st = op.req_state;
          dirm[s][hitw].sh = hb;
          r.word.kind = RES_GRANT;
-@@ -557,7 +566,7 @@
-         tree[s] = plru_touch(tree[s], hitw);
-         way_hit_grant[hitw]++;
-       end else if (e.st == MS && op.req_state == ST_S) begin
--        dirm[s][hitw].sh = e.sh | hb;
-+        dirm[s][hitw].sh = dirm[s][hitw].sh | hb;
-         dirm[s][hitw].st = MS;
-         r.word.kind = RES_GRANT;
-         r.word.state = ST_S;
-@@ -1481,6 +1490,8 @@
+@@ -577,7 +605,7 @@
+         a.rec.link = op.link;
+         a.rec.kind = CPL_DEFERRED;
+         a.rec.tag = op.tag;
+-        a.snoop_mask = e.sh & ~hb;
++        a.snoop_mask = e.sh & ~hb & live_snoop;
+         a.snoop_op = op.req_state == ST_E ? SNP_INV : SNP_DATA;
+         a.addr = op.addr;
+         exp_alloc[b + 2] = '{d: a, victim: 1'b0};
+@@ -725,6 +753,7 @@
+     bit [NW-1:0] unc;
+     bit [NW-1:0] corr;
+     bit [HOSTS-1:0] live;
++    bit [HOSTS-1:0] live_alone;
+     int freed;
+     int iw;
+     ev_t ev;
+@@ -735,6 +764,7 @@
+     o = inflight[b - 3];
+     s = int'(o.set[SW-1:0]);
+     live = live_h[(b - 1) % 32];
++    live_alone = live_h[(b - 2) % 32];
+     if (tok_pend_t >= 0 && tok_pend_t <= b - 2) begin
+       tok_held = 1'b1;
+       tok_id = tok_pend_id;
+@@ -756,7 +786,7 @@
+ 
+     freed = -1;
+     case (o.kind)
+-      K_LOOKUP: lookup_b4(o, b, s, unc, live);
++      K_LOOKUP: lookup_b4(o, b, s, unc, live_alone, live);
+       K_CPL: freed = cpl_b4(o, b, s, unc, live);
+       K_SWEEP: sweep_b4(s, live);
+       default: ;
+@@ -827,6 +857,7 @@
+     bit applied;
+     lkq_t q;
+     cpq_t cq;
++    mop_t issued;
+ 
+     live_h[n % 32] = live_hosts;
+     arm_h[n % 32] = inject_arm;
+@@ -840,6 +871,16 @@
+     applied = 1'b0;
+     if (is_read(n)) begin
+       do_b1(n);
++      if (inflight.exists(n)) begin
++        issued = inflight[n];
++        if (issued.kind == K_LOOKUP) begin
++          read_edge[int'(issued.id)] = n;
++          if (int'(issued.id) == fence_watch) begin
++            fence_cycle = n + fence_delay;
++            fence_watch = -1;
++          end
++        end
++      end
+     end else begin
+       applied = do_b4(n, armreg, 1'b0);
+     end
+@@ -989,6 +1030,13 @@
+                        er.silent_only ? " (silent: link and bi_id)" : ""));
+         return;
+       end
++      if (got.ordered) begin
++        seen_res[int'(er.id)] = got;
++        seen_res_cycle[int'(er.id)] = n;
++      end else begin
++        seen_cpl[int'(got.word.bi_id)] = got;
++        seen_cpl_cycle[int'(got.word.bi_id)] = n;
++      end
+     end else if (res_valid !== 1'b0) begin
+       fail($sformatf("res_valid is %b with no result due: %s", res_valid, res_str(bank_res_t'(res_data))));
+       return;
+@@ -1015,6 +1063,8 @@
+                        ea.victim ? " (victim)" : ""));
+         return;
+       end
++      seen_alloc[int'(ga.rec.bi_id)] = ga;
++      n_alloc_seen++;
+       tracker_take(n, ga);
+     end else if (alloc_valid !== 1'b0) begin
+       fail($sformatf("alloc_valid is %b with no allocation due: %s", alloc_valid, alloc_str(alloc_t'(alloc_data))));
+@@ -1069,6 +1119,10 @@
+     void'(do_b4(c0 + 3, arm_h[(c0 + 2) % 32], 1'b1));
+   endfunction
+ 
++  function automatic void note_read(bit [7:0] row);
++    macro_read[cyc] = int'(row);
++  endfunction
++
+   // ------------------------------------------------------------------
+   // The tracker's side: tokens and completions
+   // ------------------------------------------------------------------
+@@ -1159,6 +1213,14 @@
+       tok_sent = n;
+     end
+ 
++    // a fence timed from a lookup's read edge, in any slot
++    if (fence_cycle >= 0 && n >= fence_cycle) begin
++      live_req = fence_live;
++      live_hosts = fence_live;
++      fence_applied = n;
++      fence_cycle = -1;
++    end
++
+     // live hosts and injection in read slots
+     if (is_read(n)) begin
+       live_hosts = live_req;
+@@ -1481,6 +1543,8 @@
      id = rd(2, ST_E, set, z);   wait_outcome(id, oc);
      wait_idle();
  
@@ -387,7 +540,7 @@
      // every host shares one line, then one asks for E
      for (int h = 0; h < HOSTS; h++) begin
        id = rd(h, ST_S, 8'h77, x);
-@@ -1511,6 +1522,72 @@
+@@ -1511,6 +1575,230 @@
      finish_run();
    endtask
  
@@ -457,9 +610,211 @@
 +    set_live(16'hFFFF);
 +  endtask
 +
++  // One READ against a fence of host `fenced` whose live_hosts change is
++  // registered at edge k + delay, k being the read edge of the lookup. The line
++  // sits in way 0 of an empty set, held by `holders` (in E when holder_state is
++  // ST_E, then by one host).
++  task automatic window_case(int set, bit [HOSTS-1:0] holders, bit [1:0] holder_state, int requester,
++                             bit [1:0] req_state, int fenced, int delay, bit [2:0] want_kind,
++                             bit [HOSTS-1:0] want_snoop);
++    bit [TAG_W-1:0] x;
++    bit [HOSTS-1:0] req_bit;
++    bit [HOSTS-1:0] after;
++    int id;
++    int k;
++    int bi;
++    int allocs;
++    int observer;
++    int guard;
++    outcome_t oc;
++    bank_res_t got;
++    bank_res_t cpl;
++    alloc_t ga;
++    string what;
++
++    what = $sformatf("READ %s by host %0d, holders %04h, host %0d fenced at k + %0d", req_state == ST_E ? "E" : "S",
++                     requester, holders, fenced, delay);
++    req_bit = host_bit(4'(requester));
++    set_live(16'hFFFF);
++    x = rtag();
++    for (int h = 0; h < HOSTS; h++) begin
++      if (holders[h]) begin
++        id = rd(h, holder_state, set, x);
++        wait_outcome(id, oc);
++        if (oc.kind != RES_GRANT || oc.way != 8'd0) begin
++          bench_bug($sformatf("%s: holder %0d got %s in way %0d", what, h, kind_name(oc.kind), oc.way));
++        end
++      end
++    end
++    wait_idle();
++
++    // the READ, with the fence timed from its read edge
++    fence_live = 16'hFFFF & ~host_bit(4'(fenced));
++    fence_delay = delay;
++    fence_applied = -1;
++    allocs = n_alloc_seen;
++    id = rd(requester, req_state, set, x);
++    fence_watch = id;
++    guard = 0;
++    while (!seen_res.exists(id)) begin
++      @(posedge clk);
++      guard++;
++      if (guard > 200) begin
++        fail($sformatf("%s: no result", what));
++      end
++    end
++    k = read_edge[id];
++    got = seen_res[id];
++    oc = outcome[id];
++
++    // the read edge as the data macros saw it, and the fence's own timing
++    if (!macro_read.exists(k) || macro_read[k] != set) begin
++      fail($sformatf("%s: the data macros did not read set %0h at edge %0d, the lookup's read edge", what, set, k));
++    end
++    if (fence_applied != k + delay || live_h[(k + delay - 1) % 32][fenced] != 1'b1 ||
++        live_h[(k + delay) % 32][fenced] != 1'b0) begin
++      bench_bug($sformatf("%s: fence driven in cycle %0d, read edge %0d", what, fence_applied, k));
++    end
++    if (oc.kind != want_kind || oc.way != 8'd0 || (want_kind == RES_DEFER && oc.snoop != want_snoop)) begin
++      bench_bug($sformatf("%s: the model decided %s in way %0d snooping %04h", what, kind_name(oc.kind), oc.way,
++                          oc.snoop));
++    end
++
++    // the bank's answer
++    if (got.word.kind != want_kind || got.word.state != req_state) begin
++      fail($sformatf("%s: cycle %0d result %s state %0d, expected %s state %0d", what, seen_res_cycle[id],
++                     kind_name(got.word.kind), got.word.state, kind_name(want_kind), req_state));
++    end
++    if (want_kind == RES_GRANT) begin
++      if (n_alloc_seen != allocs) begin
++        fail($sformatf("%s: GRANT with an allocation", what));
++      end
++      after = req_bit;
++    end else begin
++      bi = int'(got.word.bi_id);
++      if (n_alloc_seen != allocs + 1 || !seen_alloc.exists(bi)) begin
++        fail($sformatf("%s: DEFER with BI-ID %0h and no allocation of it", what, bi));
++      end
++      ga = seen_alloc[bi];
++      if (ga.snoop_mask != want_snoop || ga.rec.way != '0 || ga.rec.host != 4'(requester) ||
++          ga.rec.kind != CPL_DEFERRED) begin
++        fail($sformatf("%s: allocation snooping %04h in way %0d for host %0d, expected %04h in way 0 for host %0d",
++                       what, ga.snoop_mask, ga.rec.way, ga.rec.host, want_snoop, requester));
++      end
++      guard = 0;
++      while (!seen_cpl.exists(bi)) begin
++        @(posedge clk);
++        guard++;
++        if (guard > 200) begin
++          fail($sformatf("%s: no completion for BI-ID %0h", what, bi));
++        end
++      end
++      cpl = seen_cpl[bi];
++      if (cpl.word.kind != RES_COMPLETE || cpl.word.state != req_state || cpl.word.host != 4'(requester) ||
++          cpl.silent || seen_cpl_cycle[bi] <= seen_res_cycle[id]) begin
++        fail($sformatf("%s: cycle %0d completion %s, expected COMPLETE state %0d after the DEFER of cycle %0d",
++                       what, seen_cpl_cycle[bi], res_str(cpl), req_state, seen_res_cycle[id]));
++      end
++      after = req_state == ST_E ? req_bit : ((holders | req_bit) & ~host_bit(4'(fenced)));
++    end
++    $display("WINDOW %s: read edge %0d, fence at %0d, %s bi_id %0h snoop %04h", what, k, fence_applied,
++             kind_name(got.word.kind), got.word.bi_id, want_kind == RES_DEFER ? ga.snoop_mask : 16'h0000);
++    wait_idle();
++
++    // what way 0 holds now: READ E by another host, with every host live again
++    set_live(16'hFFFF);
++    observer = 0;
++    while (holders[observer] || observer == requester || observer == fenced) begin
++      observer++;
++    end
++    allocs = n_alloc_seen;
++    id = rd(observer, ST_E, set, x);
++    while (!seen_res.exists(id)) begin
++      @(posedge clk);
++    end
++    got = seen_res[id];
++    bi = int'(got.word.bi_id);
++    if (got.word.kind != RES_DEFER || n_alloc_seen != allocs + 1 || !seen_alloc.exists(bi) ||
++        seen_alloc[bi].snoop_mask != after || seen_alloc[bi].rec.way != '0) begin
++      fail($sformatf("%s: READ E by host %0d afterwards got %s, expected DEFER snooping %04h in way 0", what,
++                     observer, res_str(got), after));
++    end
++    wait_idle();
++  endtask
++
++  // A fence whose live_hosts change falls between the two samples of a lookup
++  task automatic test_fence_window();
++    cpl_auto = 1'b1;
++    cpl_dmin = 1;
++    cpl_dmax = 6;
++
++    // registered at k + 2: DEFER, the fenced host left out of the snoop vector
++    window_case(8'h61, 16'h0020, ST_S, 3, ST_E, 5, 2, RES_DEFER, 16'h0000);
++    window_case(8'h62, 16'h0028, ST_S, 3, ST_E, 5, 2, RES_DEFER, 16'h0000);
++    window_case(8'h63, 16'h0220, ST_S, 3, ST_E, 5, 2, RES_DEFER, 16'h0200);
++    window_case(8'h64, 16'h8000, ST_E, 0, ST_S, 15, 2, RES_DEFER, 16'h0000);
++    window_case(8'h65, 16'h4003, ST_S, 0, ST_E, 14, 2, RES_DEFER, 16'h0002);
++
++    // registered at k + 1: the hit is alone, granted in its own way
++    window_case(8'h71, 16'h0020, ST_S, 3, ST_E, 5, 1, RES_GRANT, 16'h0000);
++    window_case(8'h72, 16'h0028, ST_S, 3, ST_E, 5, 1, RES_GRANT, 16'h0000);
++    window_case(8'h73, 16'h8000, ST_E, 0, ST_S, 15, 1, RES_GRANT, 16'h0000);
++
++    // registered at k + 3: the fenced host is still snooped
++    window_case(8'h81, 16'h0020, ST_S, 3, ST_E, 5, 3, RES_DEFER, 16'h0020);
++    window_case(8'h82, 16'h0028, ST_S, 3, ST_E, 5, 3, RES_DEFER, 16'h0020);
++    window_case(8'h83, 16'h0220, ST_S, 3, ST_E, 5, 3, RES_DEFER, 16'h0220);
++    window_case(8'h84, 16'h8000, ST_E, 0, ST_S, 15, 3, RES_DEFER, 16'h8000);
++    finish_run();
++  endtask
++
    // Hits in every way with many tag patterns, E against S on hits, allocation
    // and DEFER way numbers, the pseudo-LRU victim order over all ways
    task automatic test_ways();
+@@ -2239,6 +2527,12 @@
+     tok_dmax = 6;
+     next_tok = ID_W'(rand32());
+     live_req = 16'hFFFF;
++    fence_watch = -1;
++    fence_delay = 0;
++    fence_cycle = -1;
++    fence_applied = -1;
++    fence_live = 16'hFFFF;
++    n_alloc_seen = 0;
+     arm_hold = 1'b0;
+     arm_dbl_req = 1'b0;
+     arm_way_req = '0;
+@@ -2333,6 +2627,10 @@
+         watchdog = 12000;
+         test_reset();
+       end
++      "fence_window": begin
++        watchdog = 12000;
++        test_fence_window();
++      end
+       default: begin
+         $display("BENCH FAIL unknown test %s", test_name);
+         $error("unknown test");
+@@ -2342,3 +2640,19 @@
+   end
+ 
+ endmodule
++
++// Rows that the data macros read, at the edge that reads them
++module dir_bank_read_probe (
++  input logic clk,
++  input logic ce_in,
++  input logic we_in,
++  input logic [7:0] addr_in
++);
++  always @(posedge clk) begin
++    if (ce_in === 1'b1 && we_in === 1'b0) begin
++      dir_bank_tb.note_read(addr_in);
++    end
++  end
++endmodule
++
++bind fakeram_256x128 dir_bank_read_probe read_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 --- a/tb/ailanthus_dir_tb.sv
 +++ b/tb/ailanthus_dir_tb.sv
 @@ -2305,6 +2305,8 @@
