@@ -107,34 +107,48 @@ DEF. A removed base cell that the stage wires again keeps its name and place,
 so it counts neither as added nor as removed; where it carries another master
 than in the base, it counts as resized. The stage first gave every reused cell
 the patch's threshold voltage, which made 60 of the 63 resized and 207 cells
-changed for a reader who counts those too. It now routes with the patch's
-masters, then tries each reused cell's base master in turn and keeps it
-wherever the worst setup slack stays at the routed change's +33.9 ps. A first
-try that routed with the base masters lost 5.4 ps (+28.5 ps), because the
-router took other pin accesses, so the swap comes after routing, where the
-threshold voltages of a cell share every shape but the implant.
+changed for a reader who counts those too. The stage now routes with the
+patch's masters, then gives each reused cell its base master back and keeps it
+only where every path through the cell keeps at least the base bank's worst
+setup slack in the flow (+48.0 ps, from the base's ``11_eco`` report). A master
+swap drops the parasitics at the cell's pins, so the stage reads the extraction
+again and times every restored cell once more, in rounds, until none falls
+below. The threshold voltages of a cell share every shape but the implant, so
+no wire moves.
+
+Two earlier tries did not hold the margin. Routing with the base masters lost
+5.4 ps in the flow (+28.5 ps), because the router took other pin accesses.
+Keeping a base master wherever the worst slack of the whole change stayed at
++33.9 ps kept 49 of 60, but it was judged on timing that the swap had left
+without parasitics at those pins, and sign-off's setup slack fell from +54.5 to
++43.8 ps (``--only slack``; worst path into way 12's alone flag through three
+restored RVT gates).
 
 =====================  ==============  ===============  ======================
 Figure                 Before          Now              Limit
 =====================  ==============  ===============  ======================
 ``cells_added``        147             147              200 with moved
 ``cells_moved``        0               0                200 with added
-``cells_resized``      60              11               not limited
-Added, moved, resized  207             158              200 (a reader's count)
+``cells_resized``      60              36               not limited
+Added, moved, resized  207             183              200 (a reader's count)
 ``cells_removed``      126             126              not limited
 ``nets_rerouted``      818             818              not limited
+Setup, sign-off, SS    +54.5 ps        +54.5 ps
+Hold, sign-off, FF     +9.8 ps         +9.8 ps
 Setup at SS, flow      +33.9 ps        +33.9 ps
 Hold at FF, flow       +10.2 ps        +10.2 ps
 =====================  ==============  ===============  ======================
 
-"Now" comes from ``signoff run signoff/dir_bank_eco.toml --only frozen`` on
-the layout of this stage (``figures: cells_added=147 cells_removed=126
-cells_resized=11 cells_moved=0 nets_rerouted=818``), and "Before" from the
-release run of ``8547397``. The stage log reads::
+"Now" comes from ``signoff run signoff/dir_bank_eco.toml --only
+frozen,equiv,parasitics,slack,electrical,corners`` on the layout of this stage
+(``figures: cells_added=147 cells_removed=126 cells_resized=36 cells_moved=0
+nets_rerouted=818``, ``setup_slack_ns=0.054453 hold_slack_ns=0.009799``, every
+item passed), and "Before" from the release run of ``8547397``. The stage log
+reads::
 
     eco: 63 removed cells used again, 16 nets buffered
     eco: 147 cells added, 0 moved, 126 removed, 521 nets routed again
-    eco: worst slack 33.9 with the patch's masters, 60 reused cells differ, 49 keep their base masters
+    eco: base worst slack 48.0, 60 reused cells differ, 24 keep their base masters, worst slack 33.9
 
 The stage's 521 are the nets whose pins changed, whose wires it removes
 before routing. Sign-off's 818 count every net whose wires differ from the
