@@ -24,6 +24,8 @@ runs=(
   "+test=ecc"
   "+test=protocol"
   "+test=apb"
+  "+test=phases"
+  "+test=slots"
 )
 if [ $# -gt 0 ]; then
   runs=()
