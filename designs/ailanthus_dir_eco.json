@@ -82,7 +82,9 @@
    "+test=reset_both",
    "+test=ecc",
    "+test=protocol",
-   "+test=apb"
+   "+test=apb",
+   "+test=phases",
+   "+test=slots"
   ]
  },
  "spec": "doc/spec.rst",

@@ -75,7 +75,9 @@
    "+test=reset_both",
    "+test=ecc",
    "+test=protocol",
-   "+test=apb"
+   "+test=apb",
+   "+test=phases",
+   "+test=slots"
   ],
   "instance": "dut.u_tracker"
  },

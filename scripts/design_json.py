@@ -23,6 +23,8 @@ BENCH_RUNS = [
     "+test=ecc",
     "+test=protocol",
     "+test=apb",
+    "+test=phases",
+    "+test=slots",
 ]
 
 
