@@ -89,14 +89,35 @@ saved on one BUFx4f for each net with more than ten loads. A first try that
 kept the removed cells' RVT masters missed setup by 10.3 ps on a way's alone
 flag, so the reused cells take the patch's threshold voltage.
 
-Both reference models follow the changed EVICT rule, and the bank bench's
-model takes the alone test from the live hosts of B3 and the snoop mask from
-those of B4, as the RTL does. Before that, the bank bench's ``random`` run
-with seed 1 failed on the changed RTL twice: first where an EVICT freed a way
-whose only other sharer was fenced (``expected {... way 6 ...}`` against way
-5, cycle 722), then where a fence fell between B3 and B4 (``DEFER`` against
-``GRANT``, cycle 2574). ``signoff run signoff/dir_bank_eco.toml --only
-coverage`` now passes every run of the bank bench (3 of 3 items).
+Both reference models follow the changed EVICT rule. The bank bench's model
+of the change was first written by the RTL's integrator to take the alone test
+from the live hosts of B3, as the RTL does, after the bank bench's ``random``
+run with seed 1 had failed on the changed RTL twice: first where an EVICT
+freed a way whose only other sharer was fenced (``expected {... way 6 ...}``
+against way 5, cycle 722), then where a fence fell between B3 and B4
+(``DEFER`` against ``GRANT``, cycle 2574).
+
+That model was then replaced by one written from the specification alone, by
+an author who had read neither the RTL nor the mutants. The specification's
+"Change order" section now states which two samples of ``live_hosts`` a
+lookup uses and what a fence between them does (DEFER with a snoop vector
+without the fenced host, then COMPLETE), and a new run of the bank bench,
+``test=fence_window``, asserts exactly that. It fences a host so that its
+change is registered one edge after the lookup's read (granted in the hit
+way, no allocation), two edges after (DEFER, snoop vector empty when the
+fenced host was the only other sharer, reduced to the third sharer when there
+is one, then COMPLETE) and three edges after (DEFER with the fenced host
+snooped), 12 cases in each phase, the read edge taken from the bench's own
+prediction and checked against the data macros' read pins. With the
+Verilator build of the second revision's bank bench, every run of the bank
+configuration's list and ``test=fence_window`` in both phases pass; on the
+base bank ``test=fence_window`` fails as it should (cycle 562, snoop vector
+``0020`` where the change gives ``0000``), and with one expected value
+flipped it fails on the changed bank. The new model found no disagreement
+with the RTL. Where the specification leaves room, the model takes a hit of
+READ S whose other sharers are all fenced as a miss (sharers become the
+requester alone), treats WRITEBACK as EVICT, and leaves a victim's snoop
+mask and the completions unmasked, and the RTL agreed in every run.
 
 Counting the change
 -------------------
