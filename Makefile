@@ -107,10 +107,11 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUNS := $(LEVELS) dir_bank_eco ailanthus_dir_eco
 
 # A release: every run at the release bars, where nothing may stay open and
-# mutants count by the top-level testbench alone
+# mutants count by the top-level testbench alone. A release compares its
+# figures with runs/signoff.csv, so it cannot write them as well.
 .PHONY: release
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff: pnr-gds eco
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_RUNS)); \
