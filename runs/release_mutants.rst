@@ -97,3 +97,23 @@ snoop owner flipped, the GRANT count wrong and an owner's answer moved. With
 one result link held, only 29 and 38 COMPLETEs left on the free link before
 the release; the specification does not say whether the tracker must keep
 serving the free link, so the count is printed and not checked.
+
+Result
+------
+
+CI's function checks of ``adc7f60`` (``signoff run signoff/dir_bank.toml
+--only lock,design,bench,coverage,mutants``, a fresh clone, in ``.ci/run``)
+count the bank's mutants by the top bench alone, as a release does::
+
+    PASS  mutants      2 of 2 items passed, 2647 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 4 (all): rtl/dir_sram_256x128.sv:12: u_issue.write_slot_enable stuck at 1 at pin we_in of g_data[1].u_sram.u_macro
+            note: survivor 9 (all): rtl/dir_sram_256x32.sv:12: u_issue.write_slot_enable stuck at 1 at pin we_in of u_repl.u_macro
+            note: survivor 22 (all): rtl/dir_ecc_decode.sv:37: g_way[6].u_way.u_decode.syndrome[1] inverted in 'syndrome == COLUMN', ...
+            note: survivor 29 (all): rtl/dir_ecc_decode.sv:37: bit 3 of a constant inverted in 'syndrome == COLUMN', ...
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+The bank's phase (mutant 17) is now caught by the top bench, which takes the
+bank to 26 of 30 (bar 26) and 18 of 20 in control logic. The four survivors
+are the two write enables and the two ECC compares above. In the same run
+coverage reads 100.0% of lines and 98.6% of branches by the top bench alone.
