@@ -117,3 +117,9 @@ The bank's phase (mutant 17) is now caught by the top bench, which takes the
 bank to 26 of 30 (bar 26) and 18 of 20 in control logic. The four survivors
 are the two write enables and the two ECC compares above. In the same run
 coverage reads 100.0% of lines and 98.6% of branches by the top bench alone.
+
+The same checks of ``e428ce8`` (CI's function checks, beside the release run),
+where the bench builds in minutes again, read the same for the bank (bench 15
+of 15 runs, mutants 86.7% of all and 90.0% in control, lines 100.0%, branches
+98.6%, the same four survivors) and, for the tracker, 86.7% of all and 100.0%
+in control by the top bench alone, lines 99.0% and branches 98.4%.
