@@ -51,8 +51,8 @@ changed bank, each way B4    12_change    -415.3    -318,596   +10.2      n/a   
 changed bank, mask in B3     12_change    +19.8     0          +10.2      n/a       0                       ``change_order.rst``
 changed bank, cells reused   12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
 changed bank, base masters   12_change    +28.5     0          +10.2      n/a       n/a                     ``change_order.rst``
-changed bank, masters swept  12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
-changed bank, paths at base  12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
+changed bank, VTs by WNS     12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
+changed bank, VTs by path    12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
 The rows "bank, final build", "tracker, final build", "top, centre
