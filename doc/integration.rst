@@ -79,6 +79,9 @@ chip's own drop to the M7 straps therefore comes on top of the 2%.
      - 381.5 mW
      - "Release run from a clean checkout", section Tops
 
+Release 1.1's run ("Release runs of 1.1", section "The release run of
+269245e") read the same four figures.
+
 The sign-off analysis of the whole block feeds each partition's current in
 at one node in the middle of its supply pins, where in silicon a bank draws
 it along each whole pin, so the top's figure is an upper bound for that
@@ -271,7 +274,9 @@ Figures of the second revision, from the release run ("Release run from a
 clean checkout"): the changed bank has +54.5 ps of setup at SS and +9.8 ps
 of hold at FF, 0.46% of drop and 87.20 mW; the top with it has +38.6 ps
 and +3.8 ps, 0.85% of drop and 381.5 mW, the same as the base top to the
-figures given. Both end SIGNOFF PASS.
+figures given. Both end SIGNOFF PASS, and both did so again at the
+release bars in release 1.1's run ("Release runs of 1.1", section "The
+release run of 269245e") with the same figures.
 
 Hand-off views
 --------------

@@ -75,6 +75,12 @@ stage's log), and WNS, TNS and hold are the ECO stage's. The area is movable
 plus fixed instance area inside the core, the top counting the partitions
 as macros.
 
+Release 1.1's run (``signoff_release_1_1.rst``) built every level again
+from an empty build folder at ``269245e`` and read the same ECO-stage
+figures: bank +48.0/+10.2, tracker +34.0/+1.6, top +29.9/+3.8 ("top,
+three centre pairs") and changed bank +33.9/+10.2 ("changed bank, VTs by
+path"), WNS and hold in ps.
+
 Earlier rows kept their own state: the partitions then stopped at
 ``10_finish``, and the top's global route of "top, routed views, route"
 stopped at 166,042 tracks of overflow in the 1.2 um gaps between the
