@@ -187,9 +187,23 @@ of 30, bar 85%) and 90.0% in control logic by the top bench alone, lines
 figures in 365 s and the tracker's (86.7% of all and 100.0% in control) in
 532 s.
 
-Not run
--------
+Hand-off
+--------
 
-``make handoff`` was not run on this commit. Each check's note list is in
-the run's build folder, which is not kept; the lines above are copied from
-it.
+``make handoff`` then ran in the same build (3 minutes 31 s) and wrote
+both revisions::
+
+    hand-off of base: 33 files in build/handoff/base
+    hand-off of eco: 33 files in build/handoff/eco
+
+Each Liberty view of the top comes from a session of its corner alone, as
+the partitions' do. The first entry of every clock-to-output arc of the
+base top reads 109.6 to 458.8 ps in its fast view against 197.5 to 758.7 ps
+in its slow view (1,336 arcs). The changed bank's views differ from the
+base bank's, as they should.
+
+Not kept
+--------
+
+Each check's note list is in the run's build folder, which is not kept;
+the lines above are copied from it.
