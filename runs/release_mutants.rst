@@ -123,3 +123,78 @@ where the bench builds in minutes again, read the same for the bank (bench 15
 of 15 runs, mutants 86.7% of all and 90.0% in control, lines 100.0%, branches
 98.6%, the same four survivors) and, for the tracker, 86.7% of all and 100.0%
 in control by the top bench alone, lines 99.0% and branches 98.4%.
+
+The tracker's survivors after release 1.1
+-----------------------------------------
+
+Release 1.1's run of the tracker (``runs/signoff_release_1_1.rst``) met the
+bar at 26 of 30 by the top bench alone, with four survivors:
+
+============  =============================================================
+Mutant        Change
+============  =============================================================
+10            the requester of BI-ID 130 read with bit 2 inverted in one
+              host's compare of one link, when the per-host count of open
+              deferred requests is decremented
+11            host 0's allocation queue count not reset
+14            the turn-taking between allocations and completions on the
+              record macro port
+17            the recorded result link of BI-ID 31 inverted every cycle
+              while the entry is open, so the completion-queue credit is
+              taken from the wrong link when the entry has been open an
+              odd number of cycles
+============  =============================================================
+
+The tracker's own bench catches 10, 14 and 17 (its ``tokens``, ``random``
+and ``stray`` runs), which a release does not count. The APB run of the top
+bench has a new case, written from the specification by an author who had
+read neither the RTL nor the mutants and was given only each fault's effect
+at the pins. It allocates all 256 BI-IDs in rounds that alternate between
+the result links, with every requester taken from hosts 0, 3, 5, 6, 9, 10,
+12 and 15 (no two of them one bit apart, so a count decremented for a
+neighbour cannot be cancelled later). It goes on until every BI-ID has been
+freed on both links for each of the eight requesters (4,096 triples,
+bounded at 32 rounds; 16 sufficed), and then fences every host, each of
+which must be acknowledged within 8 x 256 cycles ("Ailanthus-DIR
+interface", section Fences). In each round the last allocation goes to the
+other link before the answers are released, the delay before the release
+varies from round to round, and the round's link is then held with 12
+completions waiting, which must all arrive exactly once after the release.
+The APB run grew from 55,878 to 83,193 cycles. Each check was seen to fail
+on a wrong expectation (round bound 8, fence bound 8 cycles, the held check
+reversed, one DEFER too many, host 9 left out of the set).
+
+``signoff run signoff/txn_tracker.toml --only
+lock,design,bench,coverage,mutants`` on ``bbd24f7``::
+
+    PASS  bench        15 of 15 items passed, 196 s
+    PASS  mutants      2 of 2 items passed, 510 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 11 (all): rtl/txn_alloc_queue.sv:80: g_host[0].u_queue.rst_n stuck at 1 ...
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+The APB run of that build, with each mutant selected, shows which one the
+top bench now catches::
+
+    mutant 10: BENCH FAIL after the credit rounds: fence of host 13 not acknowledged 2086 cycles after it was written (limit 2048) (test apb, cycle 79501)
+    mutant 14: BENCH PASS
+    mutant 17: BENCH PASS
+
+So 27 of 30 fall to the top bench alone (86.7% before). Three stay:
+
+- 11, as read before (``runs/top_result_port.rst``): the queue empties
+  within five edges of reset, and reset lasts at least 48 cycles.
+- 14 changes only which of an allocation and a completion takes the record
+  port first when both wait. No document fixes that order or bounds the
+  wait, so the top bench has no check for it. The tracker's own bench
+  catches it by its order of BISnp messages within a host, checked against
+  the cycle of each allocation at the tracker's pins. The top bench has no
+  such order check.
+- 17 changes the RETRY count of the APB run (3,022 against 3,024) but no
+  result. A wrong debit gives the BI-ID's own link a credit and the other
+  link one less; over the rounds the two drifts can cancel, and no held
+  check of the run met a ninth completion in a full queue. A check that
+  fails on one drift alone would need the queue's fill at the pins, which
+  the interface does not show. It stays a listed survivor.
+
+These runs are after release 1.1 and do not change its verdicts.
