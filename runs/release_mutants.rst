@@ -149,38 +149,69 @@ The tracker's own bench catches 10, 14 and 17 (its ``tokens``, ``random``
 and ``stray`` runs), which a release does not count. The APB run of the top
 bench has a new case, written from the specification by an author who had
 read neither the RTL nor the mutants and was given only each fault's effect
-at the pins. It allocates all 256 BI-IDs in rounds that alternate between
-the result links, with every requester taken from hosts 0, 3, 5, 6, 9, 10,
-12 and 15 (no two of them one bit apart, so a count decremented for a
-neighbour cannot be cancelled later). It goes on until every BI-ID has been
-freed on both links for each of the eight requesters (4,096 triples,
-bounded at 32 rounds; 16 sufficed), and then fences every host, each of
-which must be acknowledged within 8 x 256 cycles ("Ailanthus-DIR
-interface", section Fences). In each round the last allocation goes to the
-other link before the answers are released, the delay before the release
-varies from round to round, and the round's link is then held with 12
-completions waiting, which must all arrive exactly once after the release.
-The APB run grew from 55,878 to 83,193 cycles. Each check was seen to fail
-on a wrong expectation (round bound 8, fence bound 8 cycles, the held check
-reversed, one DEFER too many, host 9 left out of the set).
+at the pins, in four rounds as the runs below showed what it missed. It
+allocates all 256 BI-IDs in rounds, with every requester taken from hosts
+0, 3, 5, 6, 9, 10, 12 and 15 (no two of them one bit apart, so a count
+decremented for a neighbour cannot be cancelled later). It goes on until
+every BI-ID has been freed on both links for each of the eight requesters
+(4,096 triples, bounded at 38 rounds; 17 sufficed), and then fences every
+host, each of which must be acknowledged within 8 x 256 cycles
+("Ailanthus-DIR interface", section Fences). In each round the last
+allocation goes to the other link, the round's own result link is held
+before the answers are released, so that all of its completions wait
+behind a full completion queue while the other link is free, and the
+delay before the release varies. After the release every DEFER of the
+round must get exactly one COMPLETE, to its requester, on its link. The
+rounds run three at a time on each link. The APB run grew from 55,878 to
+90,627 cycles (4.7 s in the second simulator). Each check was seen to fail
+on a wrong expectation: round bound 8, fence bound 8 cycles, the held check
+reversed, one DEFER too many, host 9 left out of the set, and a COMPLETE
+dropped and another duplicated in the monitor.
 
 ``signoff run signoff/txn_tracker.toml --only
-lock,design,bench,coverage,mutants`` on ``bbd24f7``::
+lock,design,bench,coverage,mutants``, mutants by the top bench alone:
 
-    PASS  bench        15 of 15 items passed, 196 s
-    PASS  mutants      2 of 2 items passed, 510 s
-            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+==========  ========================================================  ========  ===========
+Bench       APB run                                                   All       Survivors
+==========  ========================================================  ========  ===========
+269245e     as released                                               86.7%     10 11 14 17
+f0a67dd     first rounds, fences after the pool case and the rounds   86.7%     10 11 14 17
+bbd24f7     rounds on alternate links, 12 completions held            90.0%     11 14 17
+9e7932c     each round's link held while all its answers come in      90.0%     11 14 17
+c7e9c20     rounds three at a time on each link                       93.3%     11 14
+==========  ========================================================  ========  ===========
+
+The control draw stays at 100.0% throughout, and the tracker's lines and
+branches at 99.0% and 98.4%. The last run::
+
+    PASS  bench        15 of 15 items passed, 240 s
+    PASS  mutants      2 of 2 items passed, 551 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
             note: survivor 11 (all): rtl/txn_alloc_queue.sv:80: g_host[0].u_queue.rst_n stuck at 1 ...
             note: control: 100.0% by the design's own bench alone, which is what binds at a release
 
-The APB run of that build, with each mutant selected, shows which one the
-top bench now catches::
+The APB run of each build with one mutant selected shows what the top bench
+catches:
 
-    mutant 10: BENCH FAIL after the credit rounds: fence of host 13 not acknowledged 2086 cycles after it was written (limit 2048) (test apb, cycle 79501)
-    mutant 14: BENCH PASS
-    mutant 17: BENCH PASS
+- 10 from ``bbd24f7`` on: ``BENCH FAIL after the credit rounds: fence of
+  host 13 not acknowledged 2086 cycles after it was written (limit 2048)``.
+- 17 from ``c7e9c20`` on. The mutant flips BI-ID 31's recorded link every
+  cycle while the entry is open, so its completion is sent at odd ages
+  while its own link is held and full. The link then gains a credit and the
+  other link loses one. With the rounds on alternate links the next round
+  took the credit back (one link's count went 8, 9, 8, 9), and one extra
+  completion fits, because a held result link keeps one popped result in
+  its output stage besides the queue's 8 entries. Three rounds on one link
+  give a gain of two, and the APB run stops on the hub queue's overflow
+  assertion (``u_hub.g_result[0].u_result_link.u_completion.no_overflow``,
+  the hub being RTL in the tracker's runs). In an RTL copy with the fault
+  written in by hand (not committed), the bench's own monitor fails it at
+  cycle 56,910: ``COMPLETE of BI-ID 31 on link 0 (host 3 addr
+  300000003dc7) follows no DEFER``. The counts of link credit above were
+  read in that copy.
+- 14 still passes (``BENCH PASS``, RETRY count 3,035).
 
-So 27 of 30 fall to the top bench alone (86.7% before). Three stay:
+Two stay:
 
 - 11, as read before (``runs/top_result_port.rst``): the queue empties
   within five edges of reset, and reset lasts at least 48 cycles.
@@ -189,12 +220,7 @@ So 27 of 30 fall to the top bench alone (86.7% before). Three stay:
   wait, so the top bench has no check for it. The tracker's own bench
   catches it by its order of BISnp messages within a host, checked against
   the cycle of each allocation at the tracker's pins. The top bench has no
-  such order check.
-- 17 changes the RETRY count of the APB run (3,022 against 3,024) but no
-  result. A wrong debit gives the BI-ID's own link a credit and the other
-  link one less; over the rounds the two drifts can cancel, and no held
-  check of the run met a ninth completion in a full queue. A check that
-  fails on one drift alone would need the queue's fill at the pins, which
-  the interface does not show. It stays a listed survivor.
+  such order check, which is a listed weakness.
 
-These runs are after release 1.1 and do not change its verdicts.
+These runs are after release 1.1 and do not change its verdicts. The bank
+and top configurations were not run again with the new bench outside CI.
