@@ -91,10 +91,11 @@ set scan_exclude {*reset_sync*}
 set sync_first_stage {*first_stage*}
 
 # Repair
+# Margins are in the library's time unit, ps.
 set setup_margin 0.0
-set hold_margin 0.010
-set eco_hold_margin 0.002
-set eco_setup_margin 0.012
+set hold_margin 10
+set eco_hold_margin 2
+set eco_setup_margin 12
 set max_utilization 85
 
 # Clock tree

@@ -22,7 +22,7 @@ lassign [master_size [lindex $banks 0]] bank_width bank_height
 lassign [master_size $tracker] tracker_width tracker_height
 
 # Outline
-# The die is the fixed 536 x 335 um. Its width is set by two 201 um bank rows
+# The die is the fixed 544 x 340 um. Its width is set by two 201 um bank rows
 # and the column of the tracker and its two hub strips. Banks at 62% are only about 117 um high, so they
 # stand either side of a channel of at most 12 um at mid-height, which keeps
 # every bank's pins within 45 um of the middle, and the strips left along the
