@@ -130,9 +130,10 @@ and that from ``apb_presetn`` to one APB period. Neither has a hold or
 removal check, because both are released through their synchronizers.
 
 After ``rst_n`` rises, every bank clears its directory, and ``req0_ready`` and
-``req1_ready`` rise about 520 cycles later (0.43 us). Until then, BISnp
-credits and BIRsp are ignored. The CXL side must therefore return its initial
-BISnp credits only after ``req0_ready`` or ``req1_ready`` has first risen.
+``req1_ready`` rise about 520 cycles later (0.43 us). BISnp credits and BIRsp
+are ignored until two cycles before then. The CXL side must therefore return
+its initial BISnp credits, and send any BIRsp, only after ``req0_ready`` or
+``req1_ready`` has first risen.
 Host copies, snoops and responses in flight when ``rst_n`` falls are lost, so
 the CXL side drops its own state for the device with the same reset.
 
@@ -217,10 +218,10 @@ is honoured and ``pprot`` is ignored. ``APB_STATUS`` answers with no wait
 states. Every other register lives in the core domain and is reached through
 a handshake with two-flop synchronizers in both directions. The request
 reaches the core within about 3 ns and its acknowledgement is seen on the next
-two APB edges, so an access is expected to take two wait states (four APB
-cycles). The master must accept any number of wait states. An access during a
-core reset, to an unlisted address or of a refused write ends with
-``apb_pslverr``.
+two APB edges. The response is registered one edge later, so every access
+takes three wait states (five APB cycles). The master must accept any number
+of wait states. An access during a core reset, to an unlisted address or of a
+refused write ends with ``apb_pslverr``.
 
 Scan
 ----

@@ -49,10 +49,10 @@ Core reset (``rst_n`` alone)
    snoops and results in flight are lost. From the cycle in which ``rst_n``
    falls until initialization ends, ``req0_ready``, ``req1_ready``,
    ``res0_valid``, ``res1_valid``, ``bisnp0_valid`` and ``bisnp1_valid`` are
-   low, and ``bisnp*_credit`` and ``birsp*_valid`` are ignored. BISnp credits
-   start from zero. An APB access during the core reset, or one in progress
-   when it starts, completes with ``apb_pslverr`` set, and the APB status bit
-   ``core_reset_seen`` is set.
+   low. ``bisnp*_credit`` and ``birsp*_valid`` are ignored until two cycles
+   before ``req*_ready`` rises. BISnp credits start from zero. An APB access
+   during the core reset, or one in progress when it starts, completes with
+   ``apb_pslverr`` set, and the APB status bit ``core_reset_seen`` is set.
 
 APB reset (``apb_presetn`` alone)
    The APB interface is reset and an access in progress is abandoned. A write
@@ -74,7 +74,8 @@ Request links (west)
      - Description
    * - ``req0_valid``, ``req1_valid``
      - in
-     - A request is offered.
+     - A request is offered. An offer may change or be withdrawn until it
+       transfers.
    * - ``req0_ready``, ``req1_ready``
      - out
      - The block accepts it. A request transfers in each cycle where valid and
@@ -111,7 +112,8 @@ Request links (west)
 A request whose host is not live is dropped at once: it takes no reorder-buffer
 entry, gives no result and increments ``CNT_DROP_REQ``. A READ with a
 ``req_state`` other than 1 or 2, or an unknown opcode, is answered ERROR with no
-change to the directory.
+change to the directory. It is looked up like any request, so it corrects the
+set and takes an armed ``ERR_INJECT``.
 
 Result links (east)
 -------------------
@@ -170,7 +172,9 @@ of their requests on that link. A deferred request gets, later, one COMPLETE
 or one completion ERROR carrying its BI-ID, on the same link, always after its
 DEFER. These completions are merged between in-order results. Where a
 completion and an in-order result are both waiting, the completion leaves
-first.
+first. A DEFER counts as sent once it enters the result port, so its
+completion, and snoops of the line for later requests, may come while it
+still waits for ``res*_ready``. The COMPLETE always leaves after it.
 
 Without contention, a result leaves at most 13 cycles after its request was
 accepted (request in cycle 0, result valid by cycle 13 with ``res*_ready``
@@ -262,7 +266,9 @@ A response clears its host from the BI-ID's outstanding mask, whatever its
 opcode. A response for a BI-ID that is not open, or from a host that the mask
 does not hold, is dropped and counted in ``CNT_STRAY_RSP``. A response from a
 host that is not live changes no mask and only reduces that host's count of
-unanswered snoops. After a RspS to BISnpData the host stays a sharer.
+unanswered snoops. Every response lowers its host's count of unanswered
+snoops, stray or not, and the count stops at zero. After a RspS to BISnpData
+the host stays a sharer.
 
 Directory behaviour
 -------------------
@@ -325,7 +331,9 @@ mark clears, the grant is installed (READ E: sharers {h}, state E; READ S:
 sharers gain h, state S), the new vector is masked with the live hosts (state I
 if it empties), and COMPLETE with the granted state is sent if h is still
 live. A victim's completion only writes its way invalid. A completion that finds
-its way POISON frees the way and sends ERROR in place of COMPLETE.
+its way POISON frees the way and sends ERROR in place of COMPLETE. A
+completion or sweep step that finds another way of its set uncorrectable makes
+that way POISON and logs it, and otherwise goes on.
 
 A POISON way never hits, is never free and is never a victim. Every lookup
 writes the whole set back with fresh check bits, so a single-bit error is
@@ -370,7 +378,8 @@ Where requests meet
      - handled one after the other; the order is free, because both mask the
        vector with the live hosts
    * - A BIRsp for an entry that completed through a fence
-     - stray, counted; see ``SNOOP_PENDING``
+     - while the host is not live, not counted, and it lowers the host's count
+       in ``SNOOP_PENDING``; once the host is live again, stray and counted
    * - Two responses for one BI-ID in one cycle
      - both applied
 
@@ -403,10 +412,11 @@ keeps its own sweep pointer, which never restarts. A fence is acknowledged in
 ``FENCE_DONE`` once every bank has swept all its sets since the fence started
 and no deferred request of the host is still open. A deferred request of a
 fenced host completes without a result, so no result from before the fence can
-reach the host after it is made live again. A fence that starts
-during a sweep joins it at the current set and is acknowledged one full pass
-later, independently of the others. A fence sweeps at most 8 cycles per set
-on average at full load.
+reach the host after it is made live again. A DEFER of the fenced host that
+still waits in the result port may be delivered after its BI-ID was given to a
+new request. A fence that starts during a sweep joins it at the current set
+and is acknowledged one full pass later, independently of the others. A fence
+sweeps at most 8 cycles per set on average at full load.
 
 After the acknowledgement no result names the fenced host and no sharer
 vector holds it. A host is made live again by ``HOST_ENABLE``, which is refused
@@ -443,7 +453,8 @@ Every register except ``APB_STATUS`` lives in the core domain. An access to it
 is passed to the core through a request and acknowledge handshake with
 two-flop synchronizers, so it takes several APB cycles of wait states. An
 address that is not listed returns ``apb_pslverr``. Reads of write-only
-registers return 0, and writes to read-only fields are ignored.
+registers return 0, and writes to read-only fields are ignored. Bits outside
+the listed fields read 0, and writes to them are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -523,8 +534,9 @@ registers return 0, and writes to read-only fields are ignored.
      - RW
      - 0
      - [0] arm, cleared by the block when taken; [1] double-bit; [3:2] bank;
-       [7:4] way. The next operation of that bank flips bit 0 (and bit 1 for
-       a double) of that way's stored word as it is written back
+       [7:4] way; a way of ``WAYS`` or above flips nothing, and the injection
+       is still taken. The next operation of that bank flips bit 0 (and bit 1
+       for a double) of that way's stored word as it is written back
    * - 0x034
      - ``ERR_LOG``
      - RO

@@ -81,10 +81,13 @@ snooped host. Each BIRsp clears its host from the mask.
 When a mask is empty and the hub has reported that the DEFER left its result
 link (or was dropped there), the tracker reads the record and sends a
 completion to the bank. The bank clears the pending mark, installs the grant
-and emits COMPLETE. A victim (chosen when a read misses in a full set) takes
-the same path, but its completion only writes the way invalid and emits
-nothing. The pending mark is the only guard on a line with snoops in flight,
-so the tracker never searches by address.
+and emits COMPLETE. A DEFER counts as sent once it enters the result port, so
+its completion, and snoops of the line for later requests, may come while it
+still waits for ``res*_ready``. The COMPLETE always leaves after it. A
+victim (chosen when a read misses in a full set) takes the same path, but its
+completion only writes the way invalid and emits nothing. The pending mark is
+the only guard on a line with snoops in flight, so the tracker never searches
+by address.
 
 Fences and sweeps
 ~~~~~~~~~~~~~~~~~
