@@ -94,7 +94,7 @@ module dir_hub
   input  logic [2:0] stray_count
 );
 
-  localparam int INGRESS_DEPTH = 8;
+  localparam int INGRESS_DEPTH = 16;
   localparam int INGRESS_COUNT_W = $clog2(INGRESS_DEPTH + 1);
 
   // resets

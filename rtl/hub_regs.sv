@@ -184,7 +184,7 @@ module hub_regs
       REG_FENCE_DONE: read_data = 32'(fence_done);
       REG_FENCE_BUSY: read_data = 32'(fence_busy);
       REG_LINK_MAP: read_data = 32'(link_map);
-      REG_SNOOP_PENDING: read_data = 32'(~snoop_idle);
+      REG_SNOOP_PENDING: read_data = {16'b0, ~snoop_idle};
       REG_SNOOP_FLUSH: refused = flush_refused;
       REG_ERR_INJECT: read_data = {24'b0, inject_way, inject_bank, inject_double, inject_armed};
       REG_ERR_LOG: read_data = {fatal_seen, 15'b0, {16{fatal_seen}} & {fatal_bank, fatal_way, fatal_set}};

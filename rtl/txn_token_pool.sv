@@ -1,7 +1,10 @@
 // Free BI-IDs and the token that each bank holds in advance. The lowest and
 // the highest free IDs are taken from the free vector in each cycle, so two
 // banks can get a token at once. A bank counts as holding its token until
-// the allocation that spent it has left the allocation queue.
+// the allocation that spent it has left the allocation queue. We give a token
+// only while the host queues have room for it (room_one), and a second one in
+// the same cycle only with room for both (room_two), so that every allocation
+// finds room in every host queue it snoops.
 
 module txn_token_pool
   import dir_pkg::*;
@@ -10,6 +13,8 @@ module txn_token_pool
   input  logic rst_n,
 
   input  logic [BANKS-1:0] bank_released,
+  input  logic room_one,
+  input  logic room_two,
   input  logic [LINKS-1:0] free_valid,
   input  logic [LINKS-1:0][ID_W-1:0] free_id,
 
@@ -82,8 +87,8 @@ module txn_token_pool
   end
 
   // With one free ID both searches find it, so only the low one is given.
-  assign give_low = low_found && first_found;
-  assign give_high = high_found && second_found && high_id != low_id;
+  assign give_low = low_found && first_found && room_one;
+  assign give_high = high_found && second_found && high_id != low_id && room_two;
 
   always_comb begin
     give = '0;

@@ -133,11 +133,15 @@ module txn_tracker
   logic [BANKS-1:0] bank_released;
   logic [BANKS-1:0] token_held;
   logic [BIIDS-1:0] free;
+  logic token_room_one;
+  logic token_room_two;
 
   txn_token_pool u_tokens (
     .clk(clk),
     .rst_n(rst_q),
     .bank_released(bank_released),
+    .room_one(token_room_one),
+    .room_two(token_room_two),
     .free_valid(cpl_done_valid_q),
     .free_id(cpl_done_id_q),
     .held(token_held),
@@ -209,6 +213,31 @@ module txn_tracker
 
   assign head_targets = head.snoop_mask & live_q;
   assign alloc_ready = head_valid && (head_targets & ~queue_room) == '0;
+
+  // Token room
+  // A held token stands for one more snoop to every host, whether its
+  // allocation is still with the bank or waits in the allocation queue, so a
+  // new token needs each host queue to have more free entries than there are
+  // tokens held. The allocation in A1 counts as already pushed.
+  logic [2:0] tokens_held;
+  logic [HOSTS-1:0][3:0] queue_claimed;
+  logic [HOSTS-1:0] host_room_one;
+  logic [HOSTS-1:0] host_room_two;
+
+  always_comb begin
+    tokens_held = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tokens_held = tokens_held + 3'(token_held[bank]);
+    end
+    for (int host = 0; host < HOSTS; host++) begin
+      queue_claimed[host] = 4'(queue_count[host]) + 4'(a1_valid && a1_targets[host]) + 4'(tokens_held);
+      host_room_one[host] = queue_claimed[host] < 4'd4;
+      host_room_two[host] = queue_claimed[host] < 4'd3;
+    end
+  end
+
+  assign token_room_one = &host_room_one;
+  assign token_room_two = &host_room_two;
 
   // Record macro port
   // A1 writes and C1 reads take turns when both wait, so neither starves.
@@ -448,6 +477,7 @@ module txn_tracker
     assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $past(rst_n) === 1'b1 && alloc_valid_q[bank] |-> token_held[bank] && arriving_id == token_id[bank] && !open[arriving_id]);
   end
   assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $past(rst_n) === 1'b1 && a1_valid |-> !open[a1_id]);
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $past(rst_n) === 1'b1 && head_valid |-> alloc_ready);
   assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $past(rst_n) === 1'b1 |-> !(a1_valid && read_valid));
   for (genvar link = 0; link < LINKS; link++) begin : g_defer_check
     assert property (@(posedge clk) disable iff (rst_q !== 1'b1) $past(rst_n) === 1'b1 && defer_sent_valid_q[link] |-> !free[defer_sent_id_q[link]]);
