@@ -33,6 +33,7 @@ module txn_token_pool
   logic low_unused;
   logic high_unused;
   logic [BANKS-1:0] needy;
+  logic [1:0] start_bank;
   logic [1:0] first_bank;
   logic [1:0] second_bank;
   logic first_found;
@@ -69,6 +70,9 @@ module txn_token_pool
   assign high_id = ~high_reversed;
 
   // First two banks without a token
+  // The search starts after the last bank served. With the host queues
+  // short of room often only one token goes out in a cycle, and a fixed
+  // order then starved the last bank.
   assign needy = ~held;
 
   always_comb begin
@@ -76,13 +80,25 @@ module txn_token_pool
     second_found = 1'b0;
     first_bank = '0;
     second_bank = '0;
-    for (int bank = BANKS - 1; bank >= 0; bank--) begin
+    for (int step = BANKS - 1; step >= 0; step--) begin
+      logic [1:0] bank;
+      bank = start_bank + 2'(step);
       if (needy[bank]) begin
         second_found = first_found;
         second_bank = first_bank;
         first_found = 1'b1;
-        first_bank = 2'(bank);
+        first_bank = bank;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_bank <= '0;
+    end else if (give_high) begin
+      start_bank <= second_bank + 2'd1;
+    end else if (give_low) begin
+      start_bank <= first_bank + 2'd1;
     end
   end
 
