@@ -90,6 +90,15 @@ set scan_first_port [dict create dir_bank 0 txn_tracker 0 ailanthus_dir 12]
 set scan_exclude {*reset_sync*}
 set sync_first_stage {*first_stage*}
 
+# Global route
+# The top's hold repair at 10 ps adds about 5,000 delay buffers, most of them
+# beside the partitions' pins in the hub strips. At 0.25 global routing then
+# overflowed 682 edges in the strip east of the tracker; at 0.15 it routes,
+# and detailed routing ends clean. Placement keeps 0.25, since the placer
+# reads the adjustment too: placed at 0.15, the top was 114 ps short after
+# global routing, against 25 ps when placed at 0.25.
+set route_layer_adjustment [dict get {dir_bank 0.25 txn_tracker 0.25 ailanthus_dir 0.15} $level]
+
 # Repair
 # Margins are in the library's time unit, ps.
 set setup_margin 0.0

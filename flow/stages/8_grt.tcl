@@ -4,7 +4,7 @@ source $::env(FLOW_ROOT)/common.tcl
 load_stage 7_cts 1
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_layer_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/8_grt.congestion.rpt -verbose \
   -guide_file $out_dir/8_grt.guide
 
