@@ -56,4 +56,4 @@ model = ["sim/fakeram7_256x32.sv"]
 [[extra_bench]]
 top = "txn_tracker_tb"
 files = ["tests/tracker/txn_tracker_tb.sv"]
-plusargs = ["+test=tokens +seed=1", "+test=random +seed=1", "+test=random +seed=2", "+test=credits +seed=3", "+test=stray +seed=4", "+test=fence +seed=5", "+test=reset +seed=6", "+test=links +seed=7"]
+plusargs = ["+test=tokens +seed=1", "+test=random +seed=1", "+test=random +seed=2", "+test=credits +seed=3", "+test=stray +seed=4", "+test=fence +seed=5", "+test=reset +seed=6", "+test=links +seed=7", "+test=token_room +seed=8"]

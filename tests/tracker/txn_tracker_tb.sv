@@ -15,6 +15,8 @@ module txn_tracker_tb;
   localparam int RR_LIMIT = 18;
   localparam int QUEUE_DEPTH = 4;
   localparam int SNOOP_CREDIT_MAX = 63;
+  localparam int OUT_SLACK = 3;
+  localparam int LEAVE_LIMIT = 40;
   localparam int ID_FREE = 0;
   localparam int ID_TOKEN = 1;
   localparam int ID_OPEN = 2;
@@ -193,6 +195,21 @@ module txn_tracker_tb;
   longint stray_any;
   longint stray_dut;
 
+  // Room for the tokens out, as the pins show it
+  typedef struct {
+    int host;
+    int due;
+    int sent_base;
+    int need;
+    int queued;
+    int out;
+    logic [BANKS-1:0] banks;
+  } room_t;
+
+  room_t room_checks [$];
+  int sent_to [HOSTS];
+  int leave_wait [HOSTS];
+
   // Stall counters
   int token_stall [BANKS];
   int cpl_stall;
@@ -244,6 +261,7 @@ module txn_tracker_tb;
   bit k_pause /*verilator public_flat_rw*/ = 0;
   logic [BANKS-1:0] k_banks /*verilator public_flat_rw*/ = '1;
   bit k_gate_check /*verilator public_flat_rw*/ = 0;
+  bit k_room_check /*verilator public_flat_rw*/ = 0;
   // requester and link of a deferred allocation by plan, from its BI-ID's uses
   bit k_req_plan /*verilator public_flat_rw*/ = 0;
   int plan_uses [BIIDS];
@@ -303,7 +321,10 @@ module txn_tracker_tb;
       fence_run[host] = 0;
       fence_ready[host] = NONE;
       requester_open[host] = 0;
+      sent_to[host] = 0;
+      leave_wait[host] = 0;
     end
+    room_checks.delete();
     replies.delete();
     alloc_queue.delete();
     cpl_stall = 0;
@@ -419,6 +440,60 @@ module txn_tracker_tb;
         end
       end
     end
+    if (k_room_check && token_valid != '0) note_room();
+  endfunction
+
+  // Every host queue must have room for one message from each bank that
+  // holds a token or whose allocation is still queued. The pins show the
+  // messages not yet sent, queued allocations included, so a token after
+  // which these exceed the queue breaks the rule. A message that leaves
+  // within OUT_SLACK cycles may already have left the queue for the link.
+  function automatic void note_room();
+    for (int host = 0; host < HOSTS; host++) begin
+      int excess;
+      excess = host_queue[host].size() + tokens_out() - QUEUE_DEPTH;
+      if (live_hosts[host] && cyc - live_change[host] >= LIVE_GRACE && excess > 0) begin
+        room_t check;
+        check.host = host;
+        check.due = cyc + OUT_SLACK;
+        check.sent_base = sent_to[host];
+        check.need = excess;
+        check.queued = host_queue[host].size();
+        check.out = tokens_out();
+        check.banks = token_valid;
+        room_checks.push_back(check);
+      end
+    end
+  endfunction
+
+  function automatic void check_room();
+    while (room_checks.size() > 0 && room_checks[0].due <= cyc) begin
+      room_t check;
+      check = room_checks.pop_front();
+      if (live_hosts[check.host] && sent_to[check.host] - check.sent_base < check.need) begin
+        fail($sformatf("token to bank mask %b in cycle %0d while host %0d has %0d BISnps unsent for %0d queue entries and %0d banks hold tokens",
+                       check.banks, check.due - OUT_SLACK, check.host, check.queued, QUEUE_DEPTH, check.out));
+      end
+    end
+  endfunction
+
+  // A snoop of a host whose link holds credits leaves within LEAVE_LIMIT
+  // cycles of credit, wherever its allocation waits
+  function automatic void check_leave();
+    for (int host = 0; host < HOSTS; host++) begin
+      int link;
+      link = int'(link_map[host]);
+      if (live_hosts[host] && cyc - live_change[host] >= SETTLE && cyc - map_change[host] >= SETTLE && host_queue[host].size() > 0 &&
+          cyc - host_queue[host][0].born >= SETTLE && snoop_credits[link] > 0) begin
+        leave_wait[host]++;
+        if (leave_wait[host] == LEAVE_LIMIT) begin
+          fail($sformatf("BISnp for host %0d (BI-ID %0d) has not left link %0d in %0d cycles with credits", host, host_queue[host][0].id,
+                         link, LEAVE_LIMIT));
+        end
+      end else if (host_queue[host].size() == 0) begin
+        leave_wait[host] = 0;
+      end
+    end
   endfunction
 
   function automatic void observe_completions();
@@ -488,6 +563,8 @@ module txn_tracker_tb;
         id = int'(word.bi_id[7:0]);
         n_snoop++;
         snoop_stall[link] = 0;
+        sent_to[host]++;
+        leave_wait[host] = 0;
         if (word.reserved != '0 || word.bi_id[11:8] != '0) fail($sformatf("BISnp on link %0d has reserved bits set: %h", link, word));
         if (word.opcode != SNP_INV && word.opcode != SNP_DATA) fail($sformatf("BISnp on link %0d has opcode %0d", link, word.opcode));
         if (snoop_credits[link] <= 0) begin
@@ -1157,6 +1234,10 @@ module txn_tracker_tb;
     drive_credits();
     record_strays();
     check_progress();
+    if (k_room_check) begin
+      check_room();
+      check_leave();
+    end
     if (errors >= 5) finish_run();
   endfunction
 
@@ -1782,6 +1863,62 @@ module txn_tracker_tb;
     k_requesters = '1;
   endtask
 
+  // No token while a host's BISnp queue lacks room for it. Host 9 (link 1)
+  // has its queue filled while link 1 gets no credits, and then no bank may
+  // get a token, so an allocation for host 5 (link 0) never waits behind one
+  // for host 9. One credit on link 1 frees one entry, after which snoops for
+  // host 5 must leave on link 0. Random rounds with one link starved follow.
+  task automatic test_token_room();
+    int tokens;
+    int sent;
+    k_snoop_credit[1] = 0;
+    wait_tokens();
+    k_room_check = 1;
+    k_victim = 0;
+    k_full_mask = 1;
+    k_snoopable = 16'h0200;
+    k_requesters = 16'h00DF;
+    k_alloc = 100;
+    k_snoop_credit[0] = 100;
+
+    // Host 9's queue fills behind link 1
+    for (int waited = 0; waited < 400 && !(snoop_credits[1] == 0 && host_queue[9].size() >= QUEUE_DEPTH); waited++) run(1);
+    run(40);
+    if (snoop_credits[1] != 0 || host_queue[9].size() < QUEUE_DEPTH) begin
+      fail($sformatf("host 9 has %0d BISnps unsent and link 1 %0d credits", host_queue[9].size(), snoop_credits[1]));
+    end
+
+    // Nothing for host 9 can leave, so no bank may get a token
+    tokens = n_token;
+    k_snoopable = 16'h0020;
+    run(200);
+    if (n_token != tokens) fail($sformatf("%0d tokens handed out while host 9's BISnp queue was full", n_token - tokens));
+
+    // One credit on link 1 frees one entry, and snoops for host 5 follow on link 0
+    k_snoop_cap[1] = 1;
+    k_snoop_credit[1] = 100;
+    for (int waited = 0; waited < 20 && snoop_credits[1] == 0; waited++) run(1);
+    k_snoop_credit[1] = 0;
+    sent = sent_to[5];
+    run(150);
+    if (sent_to[5] == sent) fail("no BISnp for host 5 left link 0 after host 9's queue had room again");
+    if (snoop_credits[1] != 0) fail($sformatf("link 1 holds %0d credits", snoop_credits[1]));
+
+    // Random rounds, each with one link starved for a while
+    default_knobs();
+    k_requesters = '1;
+    for (int round = 0; round < 8; round++) begin
+      random_knobs();
+      k_density = range(30, 90);
+      k_victim = range(0, 30);
+      k_snoop_credit[round % 2] = 0;
+      run(range(150, 300));
+      k_snoop_credit[round % 2] = range(30, 100);
+      release_holds(70, 60);
+      run(range(50, 100));
+    end
+  endtask
+
   // Watchdog
   initial begin
     #(real'(cycle_limit + 5000) * 1.0);
@@ -1814,6 +1951,7 @@ module txn_tracker_tb;
       "reset": test_reset();
       "links": test_links();
       "queue_full": test_queue_full();
+      "token_room": test_token_room();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(3000);
