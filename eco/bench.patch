@@ -817,7 +817,7 @@
 +bind fakeram_256x128 dir_bank_read_probe read_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 --- a/tb/ailanthus_dir_tb.sv
 +++ b/tb/ailanthus_dir_tb.sv
-@@ -2305,6 +2305,8 @@
+@@ -2415,6 +2415,8 @@
      wait_quiet();
    endtask
  
@@ -826,14 +826,14 @@
    task automatic test_protocol();
      bit [15:0] first;
      res_t r;
-@@ -2338,6 +2340,7 @@
+@@ -2451,6 +2453,7 @@
      cex_complete_before_conflict_ack();
      cex_completions_together();
      case_bi_id_reuse();
 +    case_fenced_sharers();
      finish_run();
    endtask
-   // Error injection: the next operation of the bank flips the way's stored word
+ 
 --- /dev/null
 +++ b/tb/change_order.svh
 @@ -0,0 +1,192 @@
