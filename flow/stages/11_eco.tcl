@@ -15,6 +15,29 @@ remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
+
+# Sign-off read slew over the flops' 0.32 ns limit at SS on three long wires
+# of the top (0.345, 0.334 and 0.330 ns at these load pins), where slack
+# passed. The buffer that drives each of them is made stronger.
+if {!$is_partition} {
+  set slew_pins {
+    {u_hub.bank_res_data_stage[41]$_DFF_P_} D
+    {u_hub.bank_res_data_stage[257]$_DFF_P_} SI
+    {u_hub.bank_res_data_stage[291]$_DFF_P_} D
+  }
+  set slew_driver_master BUFx12f_ASAP7_75t_R
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $slew_driver_master]
+  foreach {instance pin} $slew_pins {
+    set net [[[$block findInst $instance] findITerm $pin] getNet]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        puts "eco: [[$term getInst] getName] [[[$term getInst] getMaster] getName] to $slew_driver_master for $instance/$pin"
+        [$term getInst] swapMaster $strong
+      }
+    }
+  }
+}
 detailed_placement
 global_route -end_incremental
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
