@@ -16,24 +16,27 @@ set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
 
-# Sign-off read slew over the flops' 0.32 ns limit at SS on three long wires
-# of the top (0.345, 0.334 and 0.330 ns at these load pins), where slack
-# passed. The buffer that drives each of them is made stronger.
+# The wires from the banks' result pins to the hub's stage registers are
+# the top's longest. Sign-off read up to 0.345 ns of slew at SS on them,
+# over the flops' 0.32 ns limit, while slack passed; the flow read one of
+# them 17 ps higher than sign-off. Every buffer that drives such a pin at
+# more than 250 ps by the flow's reading is made stronger.
 if {!$is_partition} {
-  set slew_pins {
-    {u_hub.bank_res_data_stage[41]$_DFF_P_} D
-    {u_hub.bank_res_data_stage[257]$_DFF_P_} SI
-    {u_hub.bank_res_data_stage[291]$_DFF_P_} D
-  }
-  set slew_driver_master BUFx12f_ASAP7_75t_R
   set block [ord::get_db_block]
-  set strong [[ord::get_db] findMaster $slew_driver_master]
-  foreach {instance pin} $slew_pins {
-    set net [[[$block findInst $instance] findITerm $pin] getNet]
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        puts "eco: [[$term getInst] getName] [[[$term getInst] getMaster] getName] to $slew_driver_master for $instance/$pin"
-        [$term getInst] swapMaster $strong
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  foreach pin [get_pins -hierarchical {u_hub.bank_res_data_stage*/D u_hub.bank_res_data_stage*/SI}] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= 250} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set split [string last / $name]
+    set load [[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]]
+    foreach term [[$load getNet] getITerms] {
+      set driver [$term getInst]
+      if {[$term isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        puts "eco: [$driver getName] [[$driver getMaster] getName] to BUFx12f for $name at [format %.1f $slew] ps"
+        $driver swapMaster $strong
       }
     }
   }
