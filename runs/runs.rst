@@ -53,6 +53,12 @@ changed bank, cells reused   12_change    +33.9     0          +10.2      n/a   
 changed bank, base masters   12_change    +28.5     0          +10.2      n/a       n/a                     ``change_order.rst``
 changed bank, VTs by WNS     12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
 changed bank, VTs by path    12_change    +33.9     0          +10.2      n/a       0                       ``change_order.rst``
+bank, margins in ps         11_eco       +45.7     0          +10.4      2         0                       ``token_ingress_margins.rst``
+tracker, token rule         11_eco       +24.4     0          +9.1       175       0                       ``token_ingress_margins.rst``
+top, hold 10 ps, route .25  8_grt        n/a       n/a        n/a        682       n/a                     ``token_ingress_margins.rst``
+top, route at 0.15          11_eco       +12.1     0          +9.3       3         0                       ``token_ingress_margins.rst``
+top, slew buffers           11_eco       +11.8     0          +9.3       3         0                       ``token_ingress_margins.rst``
+changed bank, ps margins    12_change    +33.2     0          +10.4      n/a       0                       ``token_ingress_margins.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
 The rows "bank, final build", "tracker, final build", "top, centre
@@ -97,6 +103,13 @@ Placed layouts
 
 .. image:: img/ailanthus_dir_placed.png
    :width: 60%
+
+The last six rows are the present layout, with repair margins in ps, the
+tracker's token rule and the hub's deeper ingress queues
+(``token_ingress_margins.rst``). The row "top, hold 10 ps, route .25" is
+the global route that failed before any repair, with 682 edges over
+capacity; the top now routes at an adjustment of 0.15, and "top, slew
+buffers" is the layout that the tops' sign-off runs judge.
 
 Routed layouts
 --------------
