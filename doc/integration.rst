@@ -67,20 +67,17 @@ chip's own drop to the M7 straps therefore comes on top of the 2%.
      - Value
      - Run
    * - drop in ``dir_bank``
-     - 0.46%
-     - "Release run from a clean checkout", section Partitions
+     - 0.45%
+     - "Token rule, ingress depth, register width and repair margins", section Sign-off
    * - drop in ``txn_tracker``
-     - 0.81%
-     - "Release run from a clean checkout", section Partitions
+     - 0.71%
+     - "Token rule, ingress depth, register width and repair margins", section Sign-off
    * - drop in the top, at the partitions' supply pins
      - 0.85% (VSS), 0.65% (VDD)
-     - "Release run from a clean checkout", section Tops
+     - "Token rule, ingress depth, register width and repair margins", section Sign-off
    * - power of the whole block, TT, workload
-     - 381.5 mW
-     - "Release run from a clean checkout", section Tops
-
-Release 1.1's run ("Release runs of 1.1", section "The release run of
-269245e") read the same four figures.
+     - 382.3 mW, over the specification's goal of 345 mW
+     - "Token rule, ingress depth, register width and repair margins", section Sign-off
 
 The sign-off analysis of the whole block feeds each partition's current in
 at one node in the middle of its supply pins, where in silicon a bank draws
@@ -184,10 +181,10 @@ hold against.
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver. The result
 outputs see 10 fF for the wire across the channel to the media
 controllers. The sign-off limits hold the constraints to these budgets at
-least, and the same driver and loads. At sign-off of the layout of
-``70cfd20`` the top met setup by 37.1 ps at SS and hold by 4.0 ps at FF,
-with 14.1 ps of skew between the port registers ("Result port ring and
-whole runs again", section Final run of the top).
+least, and the same driver and loads. At sign-off of the present
+layout the top met setup by 27.8 ps at SS and hold by 9.2 ps
+at FF, with 14.2 ps of skew between the port registers ("Token rule,
+ingress depth, register width and repair margins", section Sign-off).
 
 Links
 -----
@@ -271,13 +268,13 @@ netlist and parasitics do not change. Chip integration that has placed and
 routed the base revision needs no change of its own for the second, beyond
 taking the new GDS and timing again with the new Liberty.
 
-Figures of the second revision, from the release run ("Release run from a
-clean checkout"): the changed bank has +54.5 ps of setup at SS and +9.8 ps
-of hold at FF, 0.46% of drop and 87.20 mW; the top with it has +38.6 ps
-and +3.8 ps, 0.85% of drop and 381.5 mW, the same as the base top to the
-figures given. Both end SIGNOFF PASS, and both did so again at the
-release bars in release 1.1's run ("Release runs of 1.1", section "The
-release run of 269245e") with the same figures.
+Figures of the second revision, from the present runs ("Token rule,
+ingress depth, register width and repair margins", section Sign-off): the
+changed bank has +49.6 ps of setup at SS and +10.0 ps of hold at FF, 0.45%
+of drop and 87.21 mW; the top with it has +27.8 ps and +9.2 ps,
+0.85% of drop and 382.4 mW, the same as the base top to the figures given. The changed bank
+ends SIGNOFF OPEN with only the bank's power goal open, and the top with it
+ends SIGNOFF OPEN with the die's power goal and that bank's goal open
 
 Hand-off views
 --------------
