@@ -272,9 +272,10 @@ Figures of the second revision, from the present runs ("Token rule,
 ingress depth, register width and repair margins", section Sign-off): the
 changed bank has +49.6 ps of setup at SS and +10.0 ps of hold at FF, 0.45%
 of drop and 87.21 mW; the top with it has +27.8 ps and +9.2 ps,
-0.85% of drop and 382.4 mW, the same as the base top to the figures given. The changed bank
-ends SIGNOFF OPEN with only the bank's power goal open, and the top with it
-ends SIGNOFF OPEN with the die's power goal and that bank's goal open
+0.85% of drop and 382.4 mW. Its timing and drop are those of the base top,
+which draws 382.3 mW. The changed bank ends SIGNOFF OPEN with only the bank's
+power goal open, and the top with it ends SIGNOFF OPEN with the die's power
+goal and that bank's goal open.
 
 Hand-off views
 --------------
