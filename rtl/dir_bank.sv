@@ -176,6 +176,10 @@ module dir_bank
   logic repl_enable;
   logic write_enable;
   logic [7:0] macro_addr;
+  logic [7:0] data_clock_enable;
+  logic repl_clock_enable;
+  logic [WAYS-1:0] way_write_change;
+  logic repl_change;
 
   dir_bank_issue u_issue (
     .clk(clk),
@@ -196,6 +200,8 @@ module dir_bank
     .back_set(back_set),
     .back_init(back_init),
     .back_sweep(back_sweep),
+    .way_write_change(way_write_change),
+    .repl_change(repl_change),
     .read_cycle(read_cycle),
     .issue_lookup(issue_lookup),
     .issue_cpl(issue_cpl),
@@ -208,6 +214,8 @@ module dir_bank
     .repl_enable(repl_enable),
     .write_enable(write_enable),
     .macro_addr(macro_addr),
+    .data_clock_enable(data_clock_enable),
+    .repl_clock_enable(repl_clock_enable),
     .sweep_step(sweep_step),
     .ready(ready)
   );
@@ -221,9 +229,22 @@ module dir_bank
   logic [31:0] repl_read;
   logic [31:0] repl_write;
 
+  // Each macro has a clock gate of its own and is clocked only in a slot that
+  // reads or writes it. In shift the gates stay off, so no macro is clocked
+  // while scan_en is high.
+  logic [7:0] data_clk;
+  logic repl_clk;
+
   for (genvar m = 0; m < 8; m++) begin : g_data
-    dir_sram_256x128 u_sram (
+    dir_clock_gate u_gate (
       .clk(clk),
+      .enable(data_clock_enable[m] && !scan_en),
+      .test_enable(1'b0),
+      .gated_clk(data_clk[m])
+    );
+
+    dir_sram_256x128 u_sram (
+      .clk(data_clk[m]),
       .chip_enable(data_enable[m]),
       .write_enable(write_enable),
       .addr(macro_addr),
@@ -232,8 +253,15 @@ module dir_bank
     );
   end
 
-  dir_sram_256x32 u_repl (
+  dir_clock_gate u_repl_gate (
     .clk(clk),
+    .enable(repl_clock_enable && !scan_en),
+    .test_enable(1'b0),
+    .gated_clk(repl_clk)
+  );
+
+  dir_sram_256x32 u_repl (
+    .clk(repl_clk),
     .chip_enable(repl_enable),
     .write_enable(write_enable),
     .addr(macro_addr),
@@ -325,6 +353,7 @@ module dir_bank
       .inject_double(inject_double_now),
       .inject_way(inject_way_now),
       .write_word(way_write[w]),
+      .write_change(way_write_change[w]),
       .new_tag(way_tag[w]),
       .new_sharers(way_sharers[w])
     );
@@ -352,6 +381,7 @@ module dir_bank
     .back_sweep(back_sweep),
     .repl_read(repl_read),
     .repl_write(repl_write),
+    .repl_change(repl_change),
     .check_tag(check_tag),
     .check_host(check_host),
     .way_free(way_free),
@@ -404,5 +434,27 @@ module dir_bank
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $past(rst_n) === 1'b1 && (issue_lookup || issue_cpl || issue_sweep) |->
       !(front_valid && front_set[7:0] == issue_set[7:0]) && !(back_valid && back_set[7:0] == issue_set[7:0]));
+
+  // No macro sees its chip enable in a slot in which its clock is stopped.
+  for (genvar m = 0; m < 8; m++) begin : g_clocked_read
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
+      data_enable[m] |-> data_clock_enable[m]);
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
+    repl_enable |-> repl_clock_enable);
+
+  // Every way whose write word differs from the word read in its pass lies in a
+  // macro that is clocked in that write slot. The pass read its set four cycles
+  // before its write slot, and its depth row is the one that B5 held a cycle
+  // before.
+  for (genvar w = 0; w < WAYS; w++) begin : g_clocked_write
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
+      write_enable && way_write[w] != $past(way_read[w], 4)
+        |-> data_clock_enable[COLUMNS * int'($past(back_set[9:8])) + w / 2]);
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
+    write_enable && repl_write != $past(repl_read, 4) |-> repl_clock_enable);
 
 endmodule

@@ -33,6 +33,7 @@ module dir_bank_control
   // replacement word
   input  logic [31:0] repl_read,
   output logic [31:0] repl_write,
+  output logic repl_change,
 
   // way slices in B3
   output logic [TAG_W-1:0] check_tag,
@@ -506,6 +507,9 @@ module dir_bank_control
     inject_double_now <= inject_double;
     inject_way_now <= inject_way;
     repl_write <= repl_next;
+    // The replacement word changes only where a grant touches the target's path,
+    // and at initialization.
+    repl_change <= grant || back_kind.init;
   end
 
   // B5 entry of the target way

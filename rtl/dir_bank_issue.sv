@@ -1,8 +1,9 @@
 // Issue control of the bank: read and write slots, the same-set interlock, the
-// choice among sweep step, completion and lookup, reset initialization and the
-// macro controls. In a read slot B1 picks an operation and drives the macro
-// address and enables directly. The two operations that it must wait for then
-// sit in B3 and B5, and their sets come from flops.
+// choice among sweep step, completion and lookup, reset initialization, the
+// macro controls and the macro clock enables. In a read slot B1 picks an
+// operation and drives the macro address and enables directly. The two
+// operations that it must wait for then sit in B3 and B5, and their sets come
+// from flops.
 
 module dir_bank_issue
   import dir_pkg::*;
@@ -30,6 +31,10 @@ module dir_bank_issue
   input  logic back_init,
   input  logic back_sweep,
 
+  // B5 write causes
+  input  logic [WAYS-1:0] way_write_change,
+  input  logic repl_change,
+
   // B1
   output logic read_cycle,
   output logic issue_lookup,
@@ -45,6 +50,8 @@ module dir_bank_issue
   output logic repl_enable,
   output logic write_enable,
   output logic [7:0] macro_addr,
+  output logic [7:0] data_clock_enable,
+  output logic repl_clock_enable,
 
   output logic sweep_step,
   output logic ready
@@ -175,7 +182,10 @@ module dir_bank_issue
 
   // macro controls
   // The write slot's controls are registered at the read edge before it and are
-  // zero in read slots, so the read controls only need an OR.
+  // zero in read slots, so the read controls only need an OR. A data macro is
+  // written where one of its ways has a write cause, in the written set's depth
+  // row, and every macro is written at initialization; the replacement macro is
+  // written where its word changes.
   logic [7:0] write_data_enable;
   logic write_repl_enable;
   logic write_slot_enable;
@@ -188,9 +198,10 @@ module dir_bank_issue
       write_slot_enable <= 1'b0;
     end else begin
       for (int m = 0; m < 8; m++) begin
-        write_data_enable[m] <= read_cycle && back_valid && (back_init || back_set[9:8] == 2'(m / COLUMNS));
+        write_data_enable[m] <= read_cycle && back_valid && (back_init || (back_set[9:8] == 2'(m / COLUMNS)
+          && (way_write_change[2 * (m % COLUMNS)] || way_write_change[2 * (m % COLUMNS) + 1])));
       end
-      write_repl_enable <= read_cycle && back_valid;
+      write_repl_enable <= read_cycle && back_valid && (back_init || repl_change);
       write_slot_enable <= read_cycle && back_valid;
     end
   end
@@ -210,6 +221,34 @@ module dir_bank_issue
   assign repl_enable = write_repl_enable || take_read;
   assign write_enable = write_slot_enable;
   assign macro_addr = read_cycle ? chosen_set[7:0] : write_addr;
+
+  // macro clocks
+  // A macro is clocked only in a slot that reads or writes it. A gate's enable
+  // is due ahead of the macro pins, so the read-slot part does not wait for the
+  // choice above: it clocks every depth row that a waiting lookup, completion
+  // or sweep step could read, from flops. The write-slot part is the chip
+  // enable, registered a cycle ahead.
+  logic [SET_FIELD_W-1:0] sweep_field;
+  logic [DEPTH-1:0] row_waiting;
+  logic read_waiting;
+
+  assign sweep_field = SET_FIELD_W'(sweep_set);
+  assign read_waiting = lookup_ready || cpl_ready || sweep_due;
+
+  always_comb begin
+    for (int d = 0; d < DEPTH; d++) begin
+      row_waiting[d] = (lookup_ready && lookup_set[9:8] == 2'(d)) || (cpl_ready && cpl_set[9:8] == 2'(d))
+        || (sweep_due && sweep_field[9:8] == 2'(d));
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      data_clock_enable[m] = write_data_enable[m] || (read_cycle && row_waiting[m / COLUMNS]);
+    end
+  end
+
+  assign repl_clock_enable = write_repl_enable || (read_cycle && read_waiting);
 
   // write-back events
   logic writing_sweep;

@@ -55,6 +55,7 @@ module dir_bank_way
   input  logic inject_double,
   input  logic [WAY_W-1:0] inject_way,
   output logic [ENTRY_W-1:0] write_word,
+  output logic write_change,
   output logic [TAG_W-1:0] new_tag,
   output logic [HOSTS-1:0] new_sharers
 );
@@ -206,8 +207,21 @@ module dir_bank_way
     end
   end
 
+  // B4 write cause
+  // The word written back can differ from the word read only where the way is
+  // the target, loses a swept host, is corrected or is found uncorrectable (and
+  // written as POISON). The flags of the pass tell it, without a compare of the
+  // words.
+  logic sweep_change;
+  logic change;
+
+  assign sweep_change = act_sweep && entry.state != ST_POISON
+    && ((entry.sharers & ~live_hosts) != '0 || (swept == '0 && !entry.pending && entry.state != ST_I));
+  assign change = target || sweep_change || corrected_flag || uncorrectable_flag;
+
   // B4 register
   entry_t update;
+  logic changed;
   logic update_clk;
 
   dir_clock_gate u_update_gate (
@@ -219,6 +233,7 @@ module dir_bank_way
 
   always_ff @(posedge update_clk) begin
     update <= next;
+    changed <= change;
   end
 
   // B5 encode
@@ -234,6 +249,7 @@ module dir_bank_way
 
   assign flip = inject_now && inject_way == WAY_W'(WAY);
   assign write_word = {write_check, update} ^ {{(ENTRY_W - 2){1'b0}}, flip && inject_double, flip};
+  assign write_change = changed || flip;
   assign new_tag = update.tag;
   assign new_sharers = update.sharers;
 
