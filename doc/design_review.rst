@@ -7,7 +7,10 @@ through it (area and pins against the floorplan, budgets across boundaries and
 corners, the clock and power plans and the protocol's own hazards) and
 reported only faults they could show. R1 to R14 come from that review. S1 to
 S6 come from a second review of the same kind, of the revised plan and the
-change order. The plan was fixed as stated for every finding, and no
+change order. R15 to R18 come from a review of the same kind of the macro
+clock gating in the bank, which read the requirements, the plan with that
+change, and the bank's RTL, specification, change-order patch, constraints and
+macro Liberty. The plan was fixed as stated for every finding, and no
 requirement was eased.
 
 .. list-table::
@@ -196,6 +199,55 @@ requirement was eased.
      - major
      - A completion ANDs the vector it installs with the live hosts.
      - ``test=fence``
+   * - R15
+     - The first power goals (60 mW a bank, 275 mW the die) took all 81.3 mW
+       of a bank's macro power for clock energy. The power check adds the
+       limits' macro figure for IR analysis to each instance (6 mW for each
+       256x128 macro and 3 mW for the 256x32, 51 mW a bank whatever it does),
+       and clock energy is 1.345 pJ an edge, about 3.2 mW a macro and 29 mW a
+       bank. Gating saves 7/18 of the 29 mW on the sustained workload.
+     - critical
+     - Goals derived from that: 78 mW a bank and 345 mW the die (about 76
+       and 336 mW expected).
+     - the power check of the bank and the top, with the macro split into
+       fixed, clock-pin and leakage parts before and after the change
+   * - R16
+     - A lookup that finds a double-bit error writes the way back as POISON,
+       and armed error injection writes its flipped bit in a pass that may
+       change no way (a BICONFLICT). A write mask of updated, filled, swept
+       and corrected ways clocks neither macro, so the raw double error stays
+       and every later lookup of that set logs a new fatal error, and the
+       injected single error never reaches the macro.
+     - critical
+     - The write mask covers every way whose written word can differ from
+       the word read in the pass, POISON write-backs and the injection's way
+       included.
+     - the bank bench's ``test=ecc`` in both phases and the top bench's
+       ``test=ecc``, and an assertion that every way whose write word differs
+       from its read word lies in a macro clocked in that write slot
+   * - R17
+     - The plan said that where the change order turns a hit into a miss,
+       the filled victim is written. The change order allocates into the hit
+       way, so a mask built on the victim clocks the wrong macro, the hit way
+       keeps the fenced host, and a later sweep and a read by a third host
+       give two exclusive owners.
+     - major
+     - The mask follows the registered target way in both revisions, so the
+       ECO leaves the gate enables alone.
+     - the second revision's ``test=fence_window`` with the hit way and the
+       first free way in different macros, then a sweep and a read by a third
+       host, and the frozen check's count of ECO cells
+   * - R18
+     - With deeper sets a read gate that follows the first waiting
+       candidate's depth row leaves the row of a lookup that B1 picks instead
+       (behind a completion held by the interlock) unclocked. B2 then takes
+       the previous read word, a valid codeword with no ECC flag, and the
+       write-back copies another set's entries.
+     - minor
+     - In a read slot every row that any waiting operation could read is
+       clocked.
+     - the top bench at 8 and 4 ways, with an assertion that no macro sees
+       its chip enable high in a slot in which its clock is stopped
 
 One more case was checked and found without fault. The east outputs leave
 about 390 ps for clock to output and about 250 um of wire, which the clock

@@ -743,6 +743,13 @@ specification's macro power: 6 mW for a ``fakeram_256x128``, 4 mW for the
 take 8 x 6 + 3 = 51 mW and all 37 take 208 mW, so a bank's grid is densest
 along its macro row. Cell activity comes from ``test=workload``.
 
+The power check adds the same macro figures to each instance as a fixed
+draw, and the macro Liberty adds 1.345 pJ on each clock edge, about 3.2 mW a
+macro when it is clocked every cycle. The bank's macro clock gates (section
+Clock gating) take that part down to the slots that use a macro. The
+specification's goals are at most 78 mW for a bank and 345 mW for the die on
+the sustained workload.
+
 Clocks
 ------
 
@@ -866,9 +873,35 @@ Each gate serves one register group and is enabled by that group's write:
 each pipeline stage's registers per pair channel by the stage's valid bit,
 queue and reorder-buffer entries by their writes, the tracker's masks in
 groups of 16 entries by a response, an allocation or a change of the live
-hosts, and configuration registers and counters by their writes. The macros'
-``ce_in`` is driven only in the slots that read or write them. The ICG enable
+hosts, and configuration registers and counters by their writes. The ICG enable
 needs about 50 ps of setup at SS.
+
+Each of a bank's nine macros has a gate of its own, because the macro Liberty
+charges 1.345 pJ on every edge of ``clk`` whatever ``ce_in`` and ``we_in``
+say. A macro is clocked only in a slot that reads or writes it, and its
+``ce_in`` is high only in such a slot.
+
+- Read slot: the gates of every depth row that a waiting lookup, completion or
+  sweep step could read, and the replacement macro's. The gate sits ahead of
+  the macro's clock pin, so its enable is due earlier than ``ce_in`` and comes
+  from flops (the read-slot flag, the candidates' valid bits and their sets),
+  not from the B1 choice. It may clock a row that B1 then leaves unread. At 16
+  ways every data macro is clocked whenever anything waits.
+- Write slot: a data macro is clocked where one of its two ways in the written
+  row has a write cause, registered in B4 from the pass's flags. The causes
+  are the operation's target way, a way that loses a swept host (or turns
+  invalid in the sweep), a corrected way (the scrub), a way found
+  uncorrectable and written as POISON, and the way that armed error injection
+  flips. Initialization writes every macro. The replacement macro is written
+  on a grant and at initialization, the only cases in which its word changes.
+- Idle slots clock no macro.
+
+On the sustained workload a lookup clocks eleven macro edges (nine to read,
+the target's data macro and the replacement macro to write) where it clocked
+eighteen. The macro gates have their test enable tied low and their enable
+forced low by ``scan_en``, so no macro is clocked in shift. In capture and in
+function they follow their enables. The macros stay outside the scan
+chains.
 
 Sizing parameter
 ----------------

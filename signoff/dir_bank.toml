@@ -45,4 +45,4 @@ model = ["sim/fakeram_256x64.sv"]
 [[extra_bench]]
 top = "dir_bank_tb"
 files = ["tests/bank/bank_ref.sv", "tests/bank/dir_bank_tb.sv"]
-plusargs = ["+test=basic", "+test=basic +phase=1", "+test=ways +phase=1", "+test=plru +seed=3", "+test=ecc +phase=1", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2 +phase=1", "+test=reset +seed=5 +phase=1"]
+plusargs = ["+test=basic", "+test=basic +phase=1", "+test=ways +phase=1", "+test=plru +seed=3", "+test=ecc", "+test=ecc +phase=1", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2 +phase=1", "+test=reset +seed=5 +phase=1"]

@@ -61,4 +61,4 @@ model = ["build/eco/src/tree/sim/fakeram_256x64.sv"]
 [[extra_bench]]
 top = "dir_bank_tb"
 files = ["build/eco/src/tree/tests/bank/bank_ref.sv", "build/eco/src/tree/tests/bank/dir_bank_tb.sv"]
-plusargs = ["+test=basic", "+test=basic +phase=1", "+test=ways +phase=1", "+test=plru +seed=3", "+test=ecc +phase=1", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2 +phase=1", "+test=reset +seed=5 +phase=1", "+test=fence_window"]
+plusargs = ["+test=basic", "+test=basic +phase=1", "+test=ways +phase=1", "+test=plru +seed=3", "+test=ecc", "+test=ecc +phase=1", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2 +phase=1", "+test=reset +seed=5 +phase=1", "+test=fence_window"]
