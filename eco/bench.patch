@@ -135,7 +135,7 @@
      function void accept(int seq, int link, longint cycle, addr_t addr, bit [15:0] tag, int host, int req_state, int opcode);
        req_t r;
        r.seq = seq;
-@@ -666,16 +773,26 @@
+@@ -688,16 +795,26 @@
        answered = '0;
        foreach (e.snoops[j]) begin
          snoop_t s = snoops[e.snoops[j]];
@@ -170,7 +170,7 @@
        end
        return ready;
      endfunction
-@@ -698,14 +815,19 @@
+@@ -720,14 +837,19 @@
          s.line[e.way] = '0;
          w.entries[id].cpl_kind = RES_ERROR;
        end else begin
@@ -192,7 +192,7 @@
          w.entries[id].cpl_kind = RES_COMPLETE;
        end
        if (w.inject_armed[bank]) begin
-@@ -735,7 +857,7 @@
+@@ -757,7 +879,7 @@
      endfunction
  
      // One lookup on one world; returns its outcome
@@ -201,7 +201,7 @@
        outcome_t o;
        int key = key_of(r.addr);
        int bank = bank_of(r.addr);
-@@ -781,21 +903,23 @@
+@@ -803,21 +925,23 @@
              if (r.req_state == ST_S || r.req_state == ST_E) begin
                int way = s.find(r.addr);
                if (way >= 0) begin
@@ -231,7 +231,7 @@
                  end else begin
                    o.alloc = 1'b1;
                    o.snoop_mask = others;
-@@ -826,7 +950,7 @@
+@@ -848,7 +972,7 @@
                      o.alloc = 1'b1;
                      o.victim = 1'b1;
                      o.way = victim;
@@ -240,7 +240,7 @@
                      o.snoop_op = SNP_INV;
                      if (token) begin
                        s.pending[victim] = 1'b1;
-@@ -841,8 +965,10 @@
+@@ -863,8 +987,10 @@
              o.kind = RES_ACK;
              if (way >= 0) begin
                o.way = way;
@@ -252,7 +252,7 @@
                  s.state[way] = ST_I;
                  s.line[way] = '0;
                end
-@@ -938,33 +1064,51 @@
+@@ -960,33 +1086,51 @@
          if (!ok) begin
            continue;
          end
@@ -540,7 +540,7 @@
      // every host shares one line, then one asks for E
      for (int h = 0; h < HOSTS; h++) begin
        id = rd(h, ST_S, 8'h77, x);
-@@ -1511,6 +1575,230 @@
+@@ -1511,6 +1575,384 @@
      finish_run();
    endtask
  
@@ -742,6 +742,153 @@
 +    wait_idle();
 +  endtask
 +
++  // A READ granted in its own way (fence registered at k + 1) in a set whose
++  // first free way, or victim when the set is full, lies in another macro. A
++  // write that missed the hit way's macro leaves the fenced host there, the
++  // sweep then ends the line, and a third host would be granted it as well.
++  task automatic own_way_case(int set, int ways_filled, int hit_way, bit [NW-1:0] emptied,
++                              bit [HOSTS-1:0] holders, bit [1:0] holder_state, int requester,
++                              bit [1:0] req_state, int fenced, int observer);
++    bit [TAG_W-1:0] x;
++    bit [TAG_W-1:0] tags [NW];
++    int owners [NW];
++    bit [HOSTS-1:0] req_bit;
++    bit [NW-1:0] eligible;
++    bit [1:0] observer_state;
++    int first_free;
++    int victim;
++    int filler;
++    int id;
++    int k;
++    int bi;
++    int allocs;
++    int steps;
++    int guard;
++    outcome_t oc;
++    bank_res_t got;
++    alloc_t ga;
++    string what;
++
++    what = $sformatf("set %0h, hit in way %0d, READ %s by host %0d, holders %04h, host %0d fenced at k + 1", set,
++                     hit_way, req_state == ST_E ? "E" : "S", requester, holders, fenced);
++    req_bit = host_bit(4'(requester));
++    set_live(16'hFFFF);
++
++    // the line in its way and other lines around it, filled from way 0
++    x = rtag();
++    filler = 0;
++    for (int w = 0; w < ways_filled; w++) begin
++      if (w == hit_way) begin
++        for (int h = 0; h < HOSTS; h++) begin
++          if (holders[h]) begin
++            id = rd(h, holder_state, set, x);
++            wait_outcome(id, oc);
++            if (oc.kind != RES_GRANT || oc.way != 8'(w)) begin
++              bench_bug($sformatf("%s: holder %0d got %s in way %0d", what, h, kind_name(oc.kind), oc.way));
++            end
++          end
++        end
++      end else begin
++        while (holders[filler] || filler == requester || filler == fenced || filler == observer) begin
++          filler = (filler + 1) % HOSTS;
++        end
++        tags[w] = rtag();
++        owners[w] = filler;
++        id = rd(filler, ST_E, set, tags[w]);
++        wait_outcome(id, oc);
++        if (oc.kind != RES_GRANT || oc.way != 8'(w)) begin
++          bench_bug($sformatf("%s: line of host %0d got %s in way %0d", what, filler, kind_name(oc.kind), oc.way));
++        end
++        filler = (filler + 1) % HOSTS;
++      end
++    end
++    for (int w = 0; w < ways_filled; w++) begin
++      if (emptied[w]) begin
++        id = ev(owners[w], set, tags[w]);
++        expect_kind(id, RES_ACK, "eviction that frees a way");
++      end
++    end
++    wait_idle();
++
++    // where a mask that missed the hit way would point
++    first_free = -1;
++    for (int w = NW - 1; w >= 0; w--) begin
++      eligible[w] = valid_state(dirm[set][w].st) && !dirm[set][w].pend;
++      if (dirm[set][w].st == MI && !dirm[set][w].pend) begin
++        first_free = w;
++      end
++    end
++    victim = plru_victim(tree[set], eligible);
++    if ((first_free >= 0 && first_free / 2 == hit_way / 2) || (first_free < 0 && victim / 2 == hit_way / 2)) begin
++      bench_bug($sformatf("%s: first free way %0d, victim %0d, in the hit way's macro", what, first_free, victim));
++    end
++
++    // the READ, with the fence timed from its read edge
++    fence_live = 16'hFFFF & ~host_bit(4'(fenced));
++    fence_delay = 1;
++    fence_applied = -1;
++    allocs = n_alloc_seen;
++    id = rd(requester, req_state, set, x);
++    fence_watch = id;
++    guard = 0;
++    while (!seen_res.exists(id)) begin
++      @(posedge clk);
++      guard++;
++      if (guard > 200) begin
++        fail($sformatf("%s: no result", what));
++      end
++    end
++    k = read_edge[id];
++    got = seen_res[id];
++    oc = outcome[id];
++    if (!macro_read.exists(k) || macro_read[k] != set) begin
++      fail($sformatf("%s: the data macros did not read set %0h at edge %0d, the lookup's read edge", what, set, k));
++    end
++    if (fence_applied != k + 1 || live_h[k % 32][fenced] != 1'b1 || live_h[(k + 1) % 32][fenced] != 1'b0) begin
++      bench_bug($sformatf("%s: fence driven in cycle %0d, read edge %0d", what, fence_applied, k));
++    end
++    if (oc.kind != RES_GRANT || oc.way != 8'(hit_way)) begin
++      bench_bug($sformatf("%s: the model decided %s in way %0d", what, kind_name(oc.kind), oc.way));
++    end
++    if (got.word.kind != RES_GRANT || got.word.state != req_state || n_alloc_seen != allocs) begin
++      fail($sformatf("%s: cycle %0d result %s, expected GRANT state %0d without an allocation", what,
++                     seen_res_cycle[id], res_str(got), req_state));
++    end
++    $display("WINDOW %s: read edge %0d, fence at %0d, GRANT in way %0d, first free way %0d, victim %0d", what, k,
++             fence_applied, hit_way, first_free, victim);
++    wait_idle();
++
++    // a full pass over the bank with the fenced host out, then the host back
++    steps = n_steps;
++    sweep_pass(NS + 4, 0, host_bit(4'(fenced)), 0, 1'b0);
++    set_live(16'hFFFF);
++
++    // The third host asks for the state that the requester did not, so that
++    // what a missed write leaves in the way cannot give the same answer.
++    observer_state = req_state == ST_E ? ST_S : ST_E;
++    allocs = n_alloc_seen;
++    id = rd(observer, observer_state, set, x);
++    wait_outcome(id, oc);
++    if (oc.kind != RES_DEFER || oc.way != 8'(hit_way) || oc.snoop != req_bit) begin
++      bench_bug($sformatf("%s: the model decided %s in way %0d snooping %04h after the sweep", what,
++                          kind_name(oc.kind), oc.way, oc.snoop));
++    end
++    while (!seen_res.exists(id)) begin
++      @(posedge clk);
++    end
++    got = seen_res[id];
++    bi = int'(got.word.bi_id);
++    if (got.word.kind != RES_DEFER || n_alloc_seen != allocs + 1 || !seen_alloc.exists(bi) ||
++        seen_alloc[bi].snoop_mask != req_bit || seen_alloc[bi].rec.way != WAY_W'(hit_way)) begin
++      fail($sformatf("%s: READ %s by host %0d after the sweep got %s, expected DEFER snooping %04h in way %0d", what,
++                     observer_state == ST_E ? "E" : "S", observer, res_str(got), req_bit, hit_way));
++    end
++    ga = seen_alloc[bi];
++    $display("WINDOW %s: after %0d sweep steps, READ %s by host %0d: DEFER bi_id %0h snoop %04h in way %0d", what,
++             n_steps - steps, observer_state == ST_E ? "E" : "S", observer, bi, ga.snoop_mask, ga.rec.way);
++    wait_idle();
++  endtask
++
 +  // A fence whose live_hosts change falls between the two samples of a lookup
 +  task automatic test_fence_window();
 +    cpl_auto = 1'b1;
@@ -765,13 +912,20 @@
 +    window_case(8'h82, 16'h0028, ST_S, 3, ST_E, 5, 3, RES_DEFER, 16'h0020);
 +    window_case(8'h83, 16'h0220, ST_S, 3, ST_E, 5, 3, RES_DEFER, 16'h0220);
 +    window_case(8'h84, 16'h8000, ST_E, 0, ST_S, 15, 3, RES_DEFER, 16'h8000);
++
++    // granted in its own way, away from the first free way or the victim
++    own_way_case(8'h91, 2, 1, '0, 16'h0020, ST_S, 3, ST_E, 5, 12);
++    own_way_case(8'h92, 2, 1, '0, 16'h0028, ST_S, 3, ST_E, 5, 12);
++    own_way_case(8'h93, 2, 1, '0, 16'h8000, ST_E, 0, ST_S, 15, 12);
++    own_way_case(8'h94, 3, 2, NW'(2), 16'h0020, ST_S, 3, ST_E, 5, 12);
++    own_way_case(8'h95, NW, 9, '0, 16'h0020, ST_S, 3, ST_E, 5, 12);
 +    finish_run();
 +  endtask
 +
    // Hits in every way with many tag patterns, E against S on hits, allocation
    // and DEFER way numbers, the pseudo-LRU victim order over all ways
    task automatic test_ways();
-@@ -2239,6 +2527,12 @@
+@@ -2239,6 +2681,12 @@
      tok_dmax = 6;
      next_tok = ID_W'(rand32());
      live_req = 16'hFFFF;
@@ -784,18 +938,18 @@
      arm_hold = 1'b0;
      arm_dbl_req = 1'b0;
      arm_way_req = '0;
-@@ -2333,6 +2627,10 @@
+@@ -2333,6 +2781,10 @@
          watchdog = 12000;
          test_reset();
        end
 +      "fence_window": begin
-+        watchdog = 12000;
++        watchdog = 24000;
 +        test_fence_window();
 +      end
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $error("unknown test");
-@@ -2342,3 +2640,19 @@
+@@ -2342,3 +2794,19 @@
    end
  
  endmodule
