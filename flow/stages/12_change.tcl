@@ -272,6 +272,48 @@ while {1} {
 read_spef $out_dir/12_change.spef
 puts "eco: base worst slack $base_limit, [dict size $base_masters] reused cells differ, [llength $restored] keep their base masters, worst slack [sta::format_time [sta::worst_slack_cmd max] 1]"
 
+# Setup by threshold voltage
+# A patch gate can land on a base path with little slack to spare. Where a
+# path ends short of the ECO setup margin, its logic cells take the fastest
+# threshold voltage of their footprint, which moves no cell, pin or wire.
+# Flops and clock gates keep their masters.
+proc fastest_master {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> kind]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${kind}_ASAP7_75t_SL]
+}
+set vt_swapped {}
+for {set round 0} {$round < 8} {incr round} {
+  read_spef $out_dir/12_change.spef
+  set round_swaps 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    foreach point [get_property $path points] {
+      set cells [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cells] == 0} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cells]]
+      set master [[$inst getMaster] getName]
+      if {[string match {SDF*} $master] || [string match {DFF*} $master] || [string match {ICG*} $master]} {
+        continue
+      }
+      set faster [fastest_master $master]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      lappend vt_swapped [$inst getName]
+      incr round_swaps
+    }
+  }
+  if {$round_swaps == 0} {
+    break
+  }
+}
+read_spef $out_dir/12_change.spef
+puts "eco: [llength [lsort -unique $vt_swapped]] cells on paths short of the $eco_setup_margin ps margin take the fastest threshold voltage, worst slack [sta::format_time [sta::worst_slack_cmd max] 1], hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+
 run_hook 12_change
 save_stage
 write_def $out_dir/final.def
