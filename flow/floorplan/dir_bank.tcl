@@ -25,19 +25,15 @@ set plru_strip 4.0
 set pair_width [expr {2 * $data_width + $pair_channel}]
 set row_width [expr {4 * $pair_width + $plru_gap + $plru_width}]
 
-# Outline from utilization
+# Outline
 # The first netlist (18,000 cells, 2,570 um2 of cells and 11,590 um2 of
-# macros) at 62% gives 22,840 um2, a core about 115 um high, with a band of
-# about 30 um under the macros for the issue, select and result logic.
+# macros) at 62% gave 22,840 um2, a core about 115 um high, with a band of
+# about 30 um under the macros for the issue, select and result logic. The
+# released netlist took it to 116.64 um. The height is now held there, so
+# that the top keeps its floorplan when the bank's logic changes, and the
+# floorplan check holds the start utilization within a point of 62%.
 set core_width [snap_up [expr {$end_margin + $row_width + $plru_strip}] 0.054]
-set macro_area 0.0
-foreach inst [concat $data_macros $plru_macros] {
-  lassign [master_size $inst] w h
-  set macro_area [expr {$macro_area + $w * $h}]
-}
-set target [dict get $utilization $level]
-set core_area [expr {($cell_area + $macro_area) / $target}]
-set core_height [snap_up [expr {$core_area / $core_width}] 0.54]
+set core_height 116.64
 set margin $partition_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -96,13 +92,12 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # band and the pocket east of the data macros under the replacement macro
 # (403 pins need 39 um). One track apart in the band alone, they filled
 # every M4 track at the bank's edge, and the top's global routing overflowed
-# there.
-set pocket_top [expr {$plru_y - $macro_halo}]
-set pin_low [expr {$margin + 1.0}]
-set pin_high [expr {min($pocket_top, $pin_low + 42.0)}]
-if {$pin_high - $pin_low < 39.0} {
-  error "bank pins need 39 um of the east edge, found [format %.2f [expr {$pin_high - $pin_low}]] um"
+# there. The pin placer chose the order once, for release 1.1, and every pin
+# is now held where it put it, so that the top's floorplan and routing stay
+# valid when the bank's logic changes.
+source $::env(FLOW_ROOT)/floorplan/dir_bank.pins.tcl
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "bank pin [$bterm getName] has no place in dir_bank.pins.tcl"
+  }
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -exclude top:* -exclude bottom:* -exclude left:* \
-  -exclude right:0-$pin_low -exclude right:$pin_high-$die_height
