@@ -177,3 +177,13 @@ check-scripts:
 	  fi;) \
 	echo "check-scripts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Figures of the bank's macro clock gates: enable setup at SS, macro pin hold at FF
+.PHONY: macro-timing
+macro-timing:
+	@mkdir -p $(CHECK_DIR)/macro_timing
+	@$(foreach corner,slow fast,\
+	  $(CHECK_ENV) CORNER=$(corner) ODB=$(CHECK_PNR)/dir_bank/$(CHECK_STAGE).odb SDC=constraints/dir_bank.func.sdc \
+	    SPEF=$(CHECK_PNR)/dir_bank/$(CHECK_STAGE).spef $(CHECK_LAYOUT_TOOL) scripts/checks/macro_timing.tcl \
+	    > $(CHECK_DIR)/macro_timing/$(corner).log 2>&1 || { tail -3 $(CHECK_DIR)/macro_timing/$(corner).log; exit 1; }; \
+	  grep "^macro" $(CHECK_DIR)/macro_timing/$(corner).log;)

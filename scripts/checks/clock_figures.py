@@ -21,7 +21,7 @@ def read_result(path):
         try:
             if words[0] == "clock":
                 clocks[words[1]] = {"period": float(words[2]), "blocks": {}}
-            elif words[0] in ("registers", "ports"):
+            elif words[0] in ("registers", "ports", "macros"):
                 clocks[words[1]][words[0]] = group(words[2:6])
             elif words[0] == "block":
                 clocks[words[1]]["blocks"][words[2]] = (words[3], float(words[4]), group(words[5:9]))
@@ -69,6 +69,11 @@ def main():
                 print(f"{level} {corner} {clock}: {registers['count']} registers, insertion {registers['min']:.1f} to "
                       f"{registers['max']:.1f} ps (mean {registers['mean']:.1f}), skew "
                       f"{registers['max'] - registers['min']:.1f} ps{port_text}")
+                macros = facts.get("macros")
+                if macros:
+                    print(f"{level} {corner} {clock}: {macros['count']} SRAM clock pins at {macros['min']:.1f} to "
+                          f"{macros['max']:.1f} ps (mean {macros['mean']:.1f}), {macros['mean'] - registers['mean']:+.1f} ps "
+                          f"from the registers' mean")
         tops = [level for level in levels if level not in PARTITIONS]
         if len(tops) != 1:
             raise CannotRun(f"{corner}: {len(tops)} top levels given, wanted one")

@@ -93,6 +93,13 @@ set all_clock_pins [clock_pins_of [all_registers -cells]]
 set ports [delete_from_list [all_inputs] [get_ports -quiet {clk apb_pclk}]]
 set port_pins [registers_at $ports [all_outputs]]
 
+set macro_clock_pins {}
+foreach cell [get_cells -quiet *] {
+  if {[get_property $cell ref_name] in $sram_masters} {
+    lappend macro_clock_pins [get_pins -quiet [get_full_name $cell]/clk]
+  }
+}
+
 # Lines: clock NAME PERIOD, then group COUNT MIN MAX MEAN in ps
 foreach clock_object [all_clocks] {
   set clock [get_name $clock_object]
@@ -100,6 +107,7 @@ foreach clock_object [all_clocks] {
   puts $result "clock $clock $period"
   puts $result "registers $clock [summary [arrivals $all_clock_pins $clock]]"
   puts $result "ports $clock [summary [arrivals $port_pins $clock]]"
+  puts $result "macros $clock [summary [arrivals $macro_clock_pins $clock]]"
   foreach block $blocks {
     set name [get_name $block]
     set clock_pin [get_pins -quiet $name/clk]
