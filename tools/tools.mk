@@ -3,6 +3,8 @@
 GATESYN := gatesyn
 EQCHECK := eqcheck
 POPPY := poppy
+# The simulator that tools/bench.sh runs for quick runs
+BENCH_QUICK := poppy
 LAYPNR := laypnr
 
 # Versions, hashed into every stamp that a tool's output depends on
