@@ -91,6 +91,16 @@ bench:
 model:
 	bash murphi/run.sh
 
+# The top bench at 8 and 4 ways, where the macro clock gates serve deeper
+# sets, on the runs that pass at those widths. ecc fails at both (its case
+# names way 12), and reset_core, protocol and apb fail at 4 ways.
+NARROW_RUNS_8 := workload random,seed=1 random,seed=2 idle fence reset_core reset_apb reset_both protocol apb phases slots
+NARROW_RUNS_4 := workload random,seed=1 random,seed=2 idle fence reset_apb reset_both phases slots
+
+bench-narrow:
+	bash tools/bench.sh 8 $(BENCH_QUICK) $(NARROW_RUNS_8)
+	bash tools/bench.sh 4 $(BENCH_QUICK) $(NARROW_RUNS_4)
+
 # Sign-off of every level from its GDS, then the project's own checks. Each
 # run has its own folder and log under build/signoff. The top waits for the
 # partitions, since it reads their views, GDS and reports, and the second
@@ -109,7 +119,7 @@ SIGNOFF_RUNS := $(LEVELS) dir_bank_eco ailanthus_dir_eco
 # A release: every run at the release bars, where nothing may stay open and
 # mutants count by the top-level testbench alone. A release compares its
 # figures with runs/signoff.csv, so it cannot write them as well.
-.PHONY: release
+.PHONY: release bench-narrow
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 

@@ -78,6 +78,7 @@ for level in $levels; do
 done
 
 step floorplan-check make check-floorplan
+step bench-narrow make bench-narrow
 step flow-gate make check-flow-gate
 step equiv-layout make -k equiv-layout
 
