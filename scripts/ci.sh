@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Continuous-integration sequence: sign-off's function checks with mutants, synthesis,
 # equivalence, layout of every level through routing and its last fixes,
-# early sign-off, the floorplan check, the hand-off gate of each routed level
+# early sign-off, the floorplan check, the top bench at 8 and 4 ways, the
+# hand-off gate of each routed level
 # and equivalence of the routed netlists. Every step runs; the closing line counts them.
 
 set -u
