@@ -38,35 +38,35 @@ dir_bank,bench_idle_latency_cycles,11
 dir_bank,bench_lookups_per_cycle,2
 dir_bank,bench_random_lookups_per_cycle,0.46
 dir_bank,bench_sweep_cycles_per_set,6.79
-dir_bank,cell_area_um2,3579.35
+dir_bank,cell_area_um2,3681.95
 dir_bank,core_area_um2,23342.5
 dir_bank,die_area_um2,23685.7
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,2
-dir_bank,hold_slack_ns,0.010028
+dir_bank,hold_slack_ns,0.008704
 dir_bank,period_ns,0.8333
-dir_bank,power_mw,87.2018
-dir_bank,setup_slack_ns,0.049617
-dir_bank,synth_cells,18052
-dir_bank,timed_endpoints,19432
-dir_bank,wire_length_um,309004
+dir_bank,power_mw,74.6347
+dir_bank,setup_slack_ns,0.050495
+dir_bank,synth_cells,18884
+dir_bank,timed_endpoints,17307
+dir_bank,wire_length_um,309729
 dir_bank_eco,bench_idle_latency_cycles,11
 dir_bank_eco,bench_lookups_per_cycle,2
 dir_bank_eco,bench_random_lookups_per_cycle,0.46
 dir_bank_eco,bench_sweep_cycles_per_set,6.79
-dir_bank_eco,cell_area_um2,3581.65
+dir_bank_eco,cell_area_um2,3684.26
 dir_bank_eco,core_area_um2,23342.5
 dir_bank_eco,die_area_um2,23685.7
-dir_bank_eco,eco_cells,147
+dir_bank_eco,eco_cells,143
 dir_bank_eco,excepted_endpoints,0
 dir_bank_eco,exceptions,2
-dir_bank_eco,hold_slack_ns,0.010027
+dir_bank_eco,hold_slack_ns,0.008458
 dir_bank_eco,period_ns,0.8333
-dir_bank_eco,power_mw,87.2116
-dir_bank_eco,setup_slack_ns,0.04962
-dir_bank_eco,synth_cells,17959
-dir_bank_eco,timed_endpoints,19432
-dir_bank_eco,wire_length_um,319773
+dir_bank_eco,power_mw,74.6501
+dir_bank_eco,setup_slack_ns,0.038102
+dir_bank_eco,synth_cells,18899
+dir_bank_eco,timed_endpoints,17307
+dir_bank_eco,wire_length_um,322139
 txn_tracker,bench_idle_latency_cycles,11
 txn_tracker,bench_lookups_per_cycle,2
 txn_tracker,bench_random_lookups_per_cycle,0.46
