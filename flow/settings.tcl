@@ -106,6 +106,10 @@ set hold_margin 10
 set eco_hold_margin 2
 set eco_setup_margin 12
 set max_utilization 85
+# The top's long wires gain resistance once routed: sign-off read up to
+# 0.404 ns of slew at SS where placement had met the 0.32 ns limit, so the
+# top's electrical repair keeps 20% of each slew limit in hand.
+set slew_margin [dict get {dir_bank 0 txn_tracker 0 ailanthus_dir 20} $level]
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}

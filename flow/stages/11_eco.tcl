@@ -16,6 +16,43 @@ set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
 
+# Buffers at the partitions' output pins
+# A partition's output leaves from a register through a small inverter, and
+# where the placer put the top's first buffer tens of um away, the pin's
+# own wire took its slew past the flops' 0.32 ns limit (sign-off read
+# 0.326 ns at rebuffer1336/A, 47 um from bank 1's alloc_data[6]). Every
+# partition output whose load reads over 270 ps here gets a BUFx6f at the
+# pin, which then drives the wire.
+if {!$is_partition} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered_pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 270} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || [get_property [get_cells -of_objects $drivers] ref_name] ni $partitions} {
+      continue
+    }
+    set name [get_full_name $drivers]
+    if {$name in $buffered_pins} {
+      continue
+    }
+    lappend buffered_pins $name
+    set split [string last / $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    puts "eco: buffer at $name for [get_full_name $pin] at [format %.1f $slew] ps"
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_full_name $net] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name pin_buffer
+  }
+}
+
 # The wires from the banks' result pins to the hub's stage registers are
 # the top's longest. Sign-off read up to 0.345 ns of slew at SS on them,
 # over the flops' 0.32 ns limit, while slack passed; the flow read one of

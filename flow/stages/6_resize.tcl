@@ -45,7 +45,7 @@ if {$is_partition} {
 
 # scan_en reaches every scan flop and clock gate; repair builds its buffer
 # tree along with the other long nets.
-repair_design -max_utilization $max_utilization
+repair_design -slew_margin $slew_margin -max_utilization $max_utilization
 repair_tie_fanout -separation 0.5 [lindex $tie_cells 2]/[lindex $tie_cells 3]
 repair_tie_fanout -separation 0.5 [lindex $tie_cells 0]/[lindex $tie_cells 1]
 estimate_parasitics -placement
