@@ -59,6 +59,15 @@ top, hold 10 ps, route .25  8_grt        n/a       n/a        n/a        682    
 top, route at 0.15          11_eco       +12.1     0          +9.3       3         0                       ``token_ingress_margins.rst``
 top, slew buffers           11_eco       +11.8     0          +9.3       3         0                       ``token_ingress_margins.rst``
 changed bank, ps margins    12_change    +33.2     0          +10.4      n/a       0                       ``token_ingress_margins.rst``
+bank, gated, outline grown  11_eco       +39.7     0          +9.1       n/a       0                       ``macro_clock_gating.rst``
+top on the grown bank       11_eco       +5.6      0          +9.1       n/a       n/a                     ``macro_clock_gating.rst``
+changed bank, grown base    12_change    -14.0     -17.8      +9.6       n/a       n/a                     ``macro_clock_gating.rst``
+changed bank, VT by margin  12_change    +17.4     0          +9.6       n/a       n/a                     ``macro_clock_gating.rst``
+bank, gated, outline held   11_eco       +43.6     0          +11.4      1         0                       ``macro_clock_gating.rst``
+top, gated banks            11_eco       +21.1     0          +10.0      11        0                       ``macro_clock_gating.rst``
+top, repeaters halfway      11_eco       +18.6     0          +10.0      n/a       n/a                     ``macro_clock_gating.rst``
+top, slew margin, pin bufs  11_eco       +13.8     0          +9.7       3,154     0                       ``macro_clock_gating.rst``
+changed bank, gated base    12_change    +17.4     0          +11.4      n/a       0                       ``macro_clock_gating.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
 The rows "bank, final build", "tracker, final build", "top, centre
@@ -104,12 +113,20 @@ Placed layouts
 .. image:: img/ailanthus_dir_placed.png
    :width: 60%
 
-The last six rows are the present layout, with repair margins in ps, the
-tracker's token rule and the hub's deeper ingress queues
-(``token_ingress_margins.rst``). The row "top, hold 10 ps, route .25" is
+The six rows from "bank, margins in ps" to "changed bank, ps margins" are
+release 1.1's last layout, with repair margins in ps, the tracker's token
+rule and the hub's deeper ingress queues (``token_ingress_margins.rst``);
+the tracker's layout is unchanged since. The row "top, hold 10 ps, route .25" is
 the global route that failed before any repair, with 682 edges over
-capacity; the top now routes at an adjustment of 0.15, and "top, slew
-buffers" is the layout that the tops' sign-off runs judge.
+capacity; the top now routes at an adjustment of 0.15.
+
+The rows from "bank, gated, outline grown" on are the bank with its macro
+clock gates (``macro_clock_gating.rst``). The first four stood on a bank
+outline one row taller, which the floorplan no longer allows. "top,
+repeaters halfway" was judged at the ECO stage only, in a scratch copy.
+The top's overflow column for "top, slew margin, pin bufs" is the global
+route before its repair, which the detailed router then closed with no
+violation. The last three rows are the present layout.
 
 Routed layouts
 --------------
