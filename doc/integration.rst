@@ -67,17 +67,17 @@ chip's own drop to the M7 straps therefore comes on top of the 2%.
      - Value
      - Run
    * - drop in ``dir_bank``
-     - 0.45%
-     - "Token rule, ingress depth, register width and repair margins", section Sign-off
+     - 0.37%
+     - "Macro clock gating in the bank", section Sign-off
    * - drop in ``txn_tracker``
      - 0.71%
-     - "Token rule, ingress depth, register width and repair margins", section Sign-off
+     - "Macro clock gating in the bank", section Sign-off
    * - drop in the top, at the partitions' supply pins
-     - 0.85% (VSS), 0.65% (VDD)
-     - "Token rule, ingress depth, register width and repair margins", section Sign-off
+     - 0.72% (VSS), 0.63% (VDD)
+     - "Macro clock gating in the bank", section Sign-off
    * - power of the whole block, TT, workload
-     - 382.3 mW, over the specification's goal of 345 mW
-     - "Token rule, ingress depth, register width and repair margins", section Sign-off
+     - 332.34 mW, within the specification's goal of 345 mW
+     - "Macro clock gating in the bank", section Sign-off
 
 The sign-off analysis of the whole block feeds each partition's current in
 at one node in the middle of its supply pins, where in silicon a bank draws
@@ -178,13 +178,15 @@ hold against.
      - 3 ns (30%)
      - as in functional mode
 
-Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver. The result
-outputs see 10 fF for the wire across the channel to the media
-controllers. The sign-off limits hold the constraints to these budgets at
-least, and the same driver and loads. At sign-off of the present
-layout the top met setup by 27.8 ps at SS and hold by 9.2 ps
-at FF, with 14.2 ps of skew between the port registers ("Token rule,
-ingress depth, register width and repair margins", section Sign-off).
+Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver. The result outputs
+see 10 fF for the wire across the channel to the media controllers. The
+sign-off limits hold the constraints to these budgets at least, and the same
+driver and loads. At sign-off of the present layout the top met setup by
++26.5 ps at SS and hold by +9.4 ps at FF, with 21.5 ps of skew between the
+port registers ("Macro clock gating in the bank", section Sign-off). Flat
+timing of the whole hierarchy misses these budgets on port paths by up to
+36.0 ps, because there they refer to the mean clock arrival over every
+register of the die (same record, section Top).
 
 Links
 -----
@@ -268,14 +270,11 @@ netlist and parasitics do not change. Chip integration that has placed and
 routed the base revision needs no change of its own for the second, beyond
 taking the new GDS and timing again with the new Liberty.
 
-Figures of the second revision, from the present runs ("Token rule,
-ingress depth, register width and repair margins", section Sign-off): the
-changed bank has +49.6 ps of setup at SS and +10.0 ps of hold at FF, 0.45%
-of drop and 87.21 mW; the top with it has +27.8 ps and +9.2 ps,
-0.85% of drop and 382.4 mW. Its timing and drop are those of the base top,
-which draws 382.3 mW. The changed bank ends SIGNOFF OPEN with only the bank's
-power goal open, and the top with it ends SIGNOFF OPEN with the die's power
-goal and that bank's goal open.
+Figures of the second revision, from the present runs ("Macro clock gating
+in the bank", section Sign-off): the changed bank has +38.1 ps of setup at
+SS and +8.5 ps of hold at FF, 0.37% of drop and 74.65 mW; the top with it
+has +26.5 ps and +9.4 ps, 0.72% of drop and 332.40 mW. Both end SIGNOFF
+PASS.
 
 Hand-off views
 --------------

@@ -838,22 +838,22 @@ of the routed layouts, as the scan shift check traces them.
      - Flops per chain
    * - 0, 1
      - ``u_bank0``
-     - 2,071 and 2,072
+     - 2,080
    * - 2, 3
      - ``u_bank1``
-     - 2,071 and 2,072
+     - 2,080
    * - 4, 5
      - ``u_bank2``
-     - 2,071 and 2,072
+     - 2,080
    * - 6, 7
      - ``u_bank3``
-     - 2,071 and 2,072
+     - 2,080
    * - 8 to 11
      - ``u_tracker``
-     - 3,467 and 3,468
+     - 3,468
    * - 12 to 15
      - hub
-     - 2,717
+     - 3,352
 
 The longest chain takes 3,468 shift cycles, about 35 us at 100 MHz. In shift
 mode both clocks run at 10 ns in phase and ``scan_en`` is 1. The APB clock
