@@ -450,11 +450,14 @@ over 847 cycles), the SLVT share is 8.0%, starting utilization 62.6% and
 Runs with the release bars (``signoff run CONFIG --release``, each in its
 own folder) followed on the same build: ``dir_bank`` SIGNOFF PASS (29
 checks, its record check within 2% of ``runs/signoff.csv``),
-``dir_bank_eco`` SIGNOFF PASS (30 checks), ``ailanthus_dir`` had passed 25 checks with no failure when this record was written, its mutants and DRC checks still running, so it has no verdict and
-``ailanthus_dir_eco`` had passed 26 checks with no failure, its mutants and DRC checks still running, with no verdict. Five ran at once at first, and the machine's
-memory ran out: the top's first release run was killed after 220 s and
-started again, and the tracker's was stopped. The tracker's RTL and layout
-are release 1.1's, which passed at the release bars.
+``dir_bank_eco`` SIGNOFF PASS (30 checks), ``ailanthus_dir`` had passed 25
+checks with no failure when this record was written, its mutants and DRC
+checks still running, so it has no verdict, and ``ailanthus_dir_eco`` had
+passed 26 checks with no failure, its mutants and DRC checks still running,
+with no verdict. Five ran at once at first, and the machine's memory ran
+out: the top's first release run was killed after 220 s and started again,
+and the tracker's was stopped. The tracker's RTL and layout are release
+1.1's, which passed at the release bars.
 
 What is open: flat timing on port paths (section Top), no ``make release``
 from a clean checkout, the top's two unanalysed mutant survivors (section Mutants)
