@@ -32,10 +32,13 @@ stage_index = $(words $(shell echo $(PNR_STAGES) | tr ' ' '\n' | sed -n '1,/^$(1
 
 block_views = $(foreach block,$(PNR_PARTITIONS),$(PNR_DIR)/$(block)/views/$(block).lef $(foreach corner,$(PNR_CORNERS),$(PNR_DIR)/$(block)/views/$(block).$(corner).lib))
 
+block_clocks = $(foreach block,$(PNR_PARTITIONS),$(PNR_DIR)/$(block)/views/$(block).slow.clock)
+
 stage_inputs = $(FLOW_COMMON) $(FLOW_ROOT)/stages/$(2).tcl $(wildcard $(HOOK_DIR)/$(2).tcl) \
   $(if $(filter 1_floorplan,$(2)),$(FLOW_ROOT)/floorplan_procs.tcl $(FLOW_ROOT)/floorplan/$(1).tcl $(call netlist_of,$(1)) $(call sdc_of,$(1)) \
     $(if $(filter ailanthus_dir,$(1)),$(block_views)),$(PNR_DIR)/$(1)/$(call previous_stage,$(2)).odb) \
   $(if $(filter 2_pdn,$(2)),$(wildcard $(FLOW_ROOT)/pdn/*.tcl)) \
+  $(if $(filter ailanthus_dir,$(1)),$(if $(filter 7_cts 11_eco,$(2)),$(FLOW_ROOT)/clock_balance.tcl $(block_clocks))) \
   $(if $(filter 3_scan_swap 5_scan_stitch,$(2)),$(FLOW_ROOT)/scan.tcl)
 
 pnr_env = FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) STAGE=$(2) OUT_DIR=$(PNR_DIR)/$(1) \
@@ -73,6 +76,7 @@ endef
 
 define lef_rule
 $(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views/$(1).slow.lib
+$(PNR_DIR)/$(1)/views/$(1).slow.clock: $(PNR_DIR)/$(1)/views/$(1).slow.lib
 endef
 
 $(foreach level,$(PNR_PARTITIONS),$(foreach corner,$(PNR_CORNERS),$(eval $(call view_rule,$(level),$(corner)))))

@@ -14,6 +14,13 @@ read_spef $out_dir/10_finish.spef
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+
+# The partitions' clock pins are balanced again against the extracted wires,
+# before the repair, so that hold and setup are repaired on the final tree.
+if {!$is_partition} {
+  source $::env(FLOW_ROOT)/clock_balance.tcl
+  balance_partition_clocks {}
+}
 repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
 
 # Buffers at the partitions' output pins

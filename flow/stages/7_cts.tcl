@@ -69,6 +69,10 @@ foreach entry $sram_clock_pins {
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
+if {!$is_partition} {
+  source $::env(FLOW_ROOT)/clock_balance.tcl
+  balance_partition_clocks {estimate_parasitics -placement}
+}
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_utilization $max_utilization

@@ -36,6 +36,25 @@ if {[string match "*_drt" $source_stage] || $source_stage in {10_finish 11_eco 1
   estimate_parasitics -placement
 }
 
+# Mean clock arrival at the partition's own flops, from its clock port, for
+# the top's clock balancing.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_property $pin instance] ref_name] in $sram_masters} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && [string is double $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+if {[llength $arrivals] == 0} {
+  error "views: no register clock arrivals in $level"
+}
+set stream [open $view_dir/$level.$corner.clock w]
+puts $stream [format "clk %.2f %d" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+close $stream
+
 write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/$level.$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
