@@ -27,7 +27,7 @@ $(CHECK_DIR)/netlists/%.v: $(CHECK_PNR)/%.odb scripts/checks/write_netlist.tcl
 	  $(CHECK_LAYOUT_TOOL) scripts/checks/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 .PHONY: own-checks check-flat-timing check-scan check-fourstate check-vt check-floorplan-figures \
-        check-clocks check-ir check-scripts check-flow-gate
+        check-clocks check-ir check-scripts check-flow-gate report-flat-arrivals
 
 # Every check, each to its end
 OWN_CHECKS := check-flat-timing check-scan check-fourstate check-vt check-floorplan-figures check-clocks check-ir
@@ -67,6 +67,15 @@ check-flat-timing: $(FLAT_NETLISTS)
 	    || grep -h "^ERROR\|^Error" $(CHECK_DIR)/flat_timing/$(corner).$(mode).log | head -3;))
 	@$(CHECK_PYTHON)/flat_timing.py --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" \
 	  $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(CHECK_DIR)/flat_timing/$(corner).$(mode).txt))
+
+# Flops' clock arrival by partition in the flat session, for the records
+report-flat-arrivals: $(FLAT_NETLISTS)
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	@$(CHECK_ENV) CORNER=slow TOP=$(FLAT_TOP) NETLISTS="$(FLAT_NETLISTS)" SDC=$(FLAT_SDC_func) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF_slow) BLOCK_SPEFS="$(FLAT_BLOCK_SPEFS_slow)" RESULT=$(CHECK_DIR)/flat_timing/arrivals.slow.txt \
+	  timeout 3600 $(CHECK_LAYOUT_TOOL) scripts/checks/flat_arrivals.tcl > $(CHECK_DIR)/flat_timing/arrivals.slow.log 2>&1 \
+	  || { grep -h "^ERROR\|^Error" $(CHECK_DIR)/flat_timing/arrivals.slow.log | head -3; exit 1; }
+	@cat $(CHECK_DIR)/flat_timing/arrivals.slow.txt
 
 # Scan shift through every chain of each level; the top runs with its partitions
 SCAN_LEVELS ?= $(CHECK_LEVELS)
