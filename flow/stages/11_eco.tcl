@@ -4,6 +4,14 @@ source $::env(FLOW_ROOT)/common.tcl
 load_stage 10_finish 1
 read_spef $out_dir/10_finish.spef
 
+# The top's port budgets count from the flop nearest the mean clock arrival,
+# which the constraints pick as they are read. Read again on the extracted
+# wires, they pick it as sign-off does; picked before the wires, the flop was
+# one that left a result input's hold 9 ps better than sign-off read it.
+if {!$is_partition} {
+  read_constraints
+}
+
 # Misses that only extraction shows get fixed here, hold by delay buffers
 # (a scan input a few tenths of a ps short) and setup by sizing, and only the
 # nets that they touch are routed again. Setup is repaired in the same call,
