@@ -3,19 +3,19 @@ ailanthus_dir,bench_idle_latency_cycles,11
 ailanthus_dir,bench_lookups_per_cycle,2
 ailanthus_dir,bench_random_lookups_per_cycle,0.46
 ailanthus_dir,bench_sweep_cycles_per_set,6.79
-ailanthus_dir,cell_area_um2,10177.5
+ailanthus_dir,cell_area_um2,10372.6
 ailanthus_dir,core_area_um2,183016
 ailanthus_dir,die_area_um2,184960
 ailanthus_dir,excepted_endpoints,256
 ailanthus_dir,exceptions,16
-ailanthus_dir,hold_slack_ns,0.009419
+ailanthus_dir,hold_slack_ns,0.00965
 ailanthus_dir,max_delays_ns,10.8333
 ailanthus_dir,period_ns,0.8333
-ailanthus_dir,power_mw,332.342
-ailanthus_dir,setup_slack_ns,0.026527
+ailanthus_dir,power_mw,332.478
+ailanthus_dir,setup_slack_ns,0.027855
 ailanthus_dir,synth_cells,40916
 ailanthus_dir,timed_endpoints,57198
-ailanthus_dir,wire_length_um,764836
+ailanthus_dir,wire_length_um,766749
 ailanthus_dir_eco,bench_idle_latency_cycles,11
 ailanthus_dir_eco,bench_lookups_per_cycle,2
 ailanthus_dir_eco,bench_random_lookups_per_cycle,0.46
