@@ -221,7 +221,8 @@ check reads the tracker's port registers 27.1 ps from the hub's (16.2 ps
 before). Register-to-register paths across the hierarchy meet timing in
 the same flat sessions: +13.8 ps of setup at SS, +16.7 ps of hold at SS
 and +9.1 ps at FF. The top's own sign-off, whose budgets refer to its own
-registers, passes. The miss stays listed.
+registers, passes. The top's partition clock balance closed the miss
+(``top_clock_balance.rst``).
 
 Power
 -----
@@ -459,6 +460,7 @@ out: the top's first release run was killed after 220 s and started again,
 and the tracker's was stopped. The tracker's RTL and layout are release
 1.1's, which passed at the release bars.
 
-What is open: flat timing on port paths (section Top), no ``make release``
+What was open on this build: flat timing on port paths (section Top; since
+closed, ``top_clock_balance.rst``), no ``make release``
 from a clean checkout, the top's two unanalysed mutant survivors (section Mutants)
 and the tracker's record macro clock (section Power).

@@ -68,6 +68,10 @@ top, gated banks            11_eco       +21.1     0          +10.0      11     
 top, repeaters halfway      11_eco       +18.6     0          +10.0      n/a       n/a                     ``macro_clock_gating.rst``
 top, slew margin, pin bufs  11_eco       +13.8     0          +9.7       3,154     0                       ``macro_clock_gating.rst``
 changed bank, gated base    12_change    +17.4     0          +11.4      n/a       0                       ``macro_clock_gating.rst``
+top, balance at the tree    7_cts        +18.2     0          +9.9       n/a       n/a                     ``top_clock_balance.rst``
+top, balance at tree only   11_eco       +15.7     0          +10.1      32        n/a                     ``top_clock_balance.rst``
+top, balance after route    11_eco       +15.1     0          +10.1      32        n/a                     ``top_clock_balance.rst``
+top, partition clocks kept  11_eco       +13.7     0          +10.1      32        0                       ``top_clock_balance.rst``
 ==========================  ===========  ========  =========  =========  ========  =====  ===============  =============================
 
 The rows "bank, final build", "tracker, final build", "top, centre
@@ -126,7 +130,13 @@ outline one row taller, which the floorplan no longer allows. "top,
 repeaters halfway" was judged at the ECO stage only, in a scratch copy.
 The top's overflow column for "top, slew margin, pin bufs" is the global
 route before its repair, which the detailed router then closed with no
-violation. The last three rows are the present layout.
+violation.
+
+The last four rows are the top's partition clock balance
+(``top_clock_balance.rst``), all on one global route, whose final count
+the overflow column gives. The present layout is "bank, gated, outline
+held", "changed bank, gated base", "tracker, token rule" and "top,
+partition clocks kept".
 
 Routed layouts
 --------------
