@@ -20,20 +20,20 @@ ailanthus_dir_eco,bench_idle_latency_cycles,11
 ailanthus_dir_eco,bench_lookups_per_cycle,2
 ailanthus_dir_eco,bench_random_lookups_per_cycle,0.46
 ailanthus_dir_eco,bench_sweep_cycles_per_set,6.79
-ailanthus_dir_eco,cell_area_um2,10177.5
+ailanthus_dir_eco,cell_area_um2,10372.6
 ailanthus_dir_eco,core_area_um2,183016
 ailanthus_dir_eco,die_area_um2,184960
 ailanthus_dir_eco,eco_cells,0
 ailanthus_dir_eco,excepted_endpoints,256
 ailanthus_dir_eco,exceptions,16
-ailanthus_dir_eco,hold_slack_ns,0.009419
+ailanthus_dir_eco,hold_slack_ns,0.00965
 ailanthus_dir_eco,max_delays_ns,10.8333
 ailanthus_dir_eco,period_ns,0.8333
-ailanthus_dir_eco,power_mw,332.404
-ailanthus_dir_eco,setup_slack_ns,0.026527
+ailanthus_dir_eco,power_mw,332.54
+ailanthus_dir_eco,setup_slack_ns,0.027855
 ailanthus_dir_eco,synth_cells,40916
 ailanthus_dir_eco,timed_endpoints,57198
-ailanthus_dir_eco,wire_length_um,764836
+ailanthus_dir_eco,wire_length_um,766749
 dir_bank,bench_idle_latency_cycles,11
 dir_bank,bench_lookups_per_cycle,2
 dir_bank,bench_random_lookups_per_cycle,0.46
