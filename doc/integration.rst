@@ -73,11 +73,11 @@ chip's own drop to the M7 straps therefore comes on top of the 2%.
      - 0.71%
      - "Macro clock gating in the bank", section Sign-off
    * - drop in the top, at the partitions' supply pins
-     - 0.72% (VSS), 0.63% (VDD)
-     - "Macro clock gating in the bank", section Sign-off
+     - 0.76% (VDD), 0.72% (VSS)
+     - "Clock balance of the partitions at the top", section Sign-off
    * - power of the whole block, TT, workload
-     - 332.34 mW, within the specification's goal of 345 mW
-     - "Macro clock gating in the bank", section Sign-off
+     - 332.48 mW, within the specification's goal of 345 mW
+     - "Clock balance of the partitions at the top", section Sign-off
 
 The sign-off analysis of the whole block feeds each partition's current in
 at one node in the middle of its supply pins, where in silicon a bank draws
@@ -182,11 +182,12 @@ Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver. The result outputs
 see 10 fF for the wire across the channel to the media controllers. The
 sign-off limits hold the constraints to these budgets at least, and the same
 driver and loads. At sign-off of the present layout the top met setup by
-+26.5 ps at SS and hold by +9.4 ps at FF, with 21.5 ps of skew between the
-port registers ("Macro clock gating in the bank", section Sign-off). Flat
-timing of the whole hierarchy misses these budgets on port paths by up to
-36.0 ps, because there they refer to the mean clock arrival over every
-register of the die (same record, section Top).
++27.9 ps at SS and hold by +9.7 ps at FF, with 25.0 ps of skew between the
+port registers. Flat timing of the whole hierarchy, where the budgets refer
+to the mean clock arrival over every flop of the die, meets them too: the
+top balances each partition's clock pin so that the partition's flops
+arrive within 7 ps of its own ("Clock balance of the partitions at the
+top").
 
 Links
 -----
@@ -273,8 +274,8 @@ taking the new GDS and timing again with the new Liberty.
 Figures of the second revision, from the present runs ("Macro clock gating
 in the bank", section Sign-off): the changed bank has +38.1 ps of setup at
 SS and +8.5 ps of hold at FF, 0.37% of drop and 74.65 mW; the top with it
-has +26.5 ps and +9.4 ps, 0.72% of drop and 332.40 mW. Both end SIGNOFF
-PASS.
+has +27.9 ps and +9.7 ps, 0.76% of drop and 332.54 mW ("Clock balance of
+the partitions at the top", section Sign-off). Both end SIGNOFF PASS.
 
 Hand-off views
 --------------
